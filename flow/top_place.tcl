@@ -201,49 +201,58 @@ foreach inst [$block getInsts] {
 
 # Stitch the chains.
 # The core flops are split by height, from north to south, into eight equal parts. Chain k
-# takes part k and then two chains of partition u_channel(k/2), which is beside it. Chain 8
-# takes the pclk flops and must not end on a synchronizer's first stage.
+# starts with two chains of partition u_channel(k/2), which the RTL joins to port scan_in[k],
+# and goes on through part k from the partition column eastward and back to the west edge.
+# Chain 8 takes the pclk flops. No chain may end on a synchronizer's first stage.
 set core_flops [lsort -integer -decreasing -index 2 $core_flops]
 set core_chains [expr {$scan_chains - 1}]
 set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 set order_file [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain < $core_chains} {
-    set members [snake [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+    set members [lreverse [snake [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]]
   } else {
     set members [snake $apb_flops]
-    set last [lindex $members end]
-    if {[string match *meta* [[lindex $last 0] getName]]} {
-      for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *meta* [[lindex $members $index 0] getName]]} {
-          break
-        }
+  }
+
+  # Keep a synchronizer's first stage off the chain's end
+  set last [lindex $members end]
+  if {[string match *meta* [[lindex $last 0] getName]]} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      if {![string match *meta* [[lindex $members $index 0] getName]]} {
+        break
       }
-      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  }
+
+  # Start after the partition chains, or at the port
+  if {$chain < $core_chains} {
+    set partition [$block findInst [lindex $partitions [expr {$chain / 2}]]]
+    set first [expr {2 * ($chain % 2)}]
+    set second [expr {$first + 1}]
+    set head [[$partition findITerm "scan_in\[$first\]"] getNet]
+    set link [[$partition findITerm "scan_out\[$first\]"] getNet]
+    if {$head eq "NULL" || $link eq "NULL" || $link ne [[$partition findITerm "scan_in\[$second\]"] getNet]} {
+      error "[$partition getName] chains $first and $second are not joined in the netlist"
+    }
+    set previous [net_of [$partition findITerm "scan_out\[$second\]"] "[$partition getName]_scan_out_$second"]
+    puts $order_file "$chain [$partition getName]/scan_in\[$first\]"
+    puts $order_file "$chain [$partition getName]/scan_in\[$second\]"
+  } else {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$in_term getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $in_term connect $previous
     }
   }
 
-  set in_term [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_term getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_term connect $previous
-  }
   foreach flop $members {
     set inst [lindex $flop 0]
     chain_to [$inst findITerm SCD] $previous
     set previous [net_of [$inst findITerm Q] "[$inst getName]_scan_q"]
     puts $order_file "$chain [$inst getName]"
-  }
-  set length [llength $members]
-
-  if {$chain < $core_chains} {
-    set partition [$block findInst [lindex $partitions [expr {$chain / 2}]]]
-    foreach sub [list [expr {2 * ($chain % 2)}] [expr {2 * ($chain % 2) + 1}]] {
-      chain_to [$partition findITerm "scan_in\[$sub\]"] $previous
-      set previous [net_of [$partition findITerm "scan_out\[$sub\]"] "[$partition getName]_scan_out_$sub"]
-      puts $order_file "$chain [$partition getName]/scan_in\[$sub\]"
-    }
   }
 
   set out_term [$block findBTerm "scan_out\[$chain\]"]
@@ -253,21 +262,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     remove_dead_tie $old
   }
   $out_term connect $previous
-  puts "scan chain $chain: $length top flops"
+  puts "scan chain $chain: [llength $members] top flops"
 }
 close $order_file
-
-# Buffer the scan outputs that now come straight from a partition's scan_out pin.
-# The ports were buffered before the chains were stitched.
-foreach chain [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*] {
-  set net [[$block findBTerm $chain] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-        -buffer_name scan_output -net_name scan_output
-    }
-  }
-}
 
 # Legalize
 detailed_placement

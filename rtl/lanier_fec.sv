@@ -218,7 +218,8 @@ module lanier_fec #(
   logic [CHANNELS-1:0]       mbist_fail_clear;
   logic [CHANNELS-1:0][3:0]  mbist_fail;
 
-  // partition chains, joined to the top's chains by the flow
+  // partition chains, two at the head of each top chain
+  logic [CHANNELS-1:0][3:0]  partition_scan_in;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CHANNELS-1:0][3:0]  partition_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -383,7 +384,7 @@ module lanier_fec #(
     .mbist_fail       (mbist_fail[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
+    .scan_in          (partition_scan_in[0]),
     .scan_out         (partition_scan_out[0])
   );
 
@@ -416,7 +417,7 @@ module lanier_fec #(
     .mbist_fail       (mbist_fail[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
+    .scan_in          (partition_scan_in[1]),
     .scan_out         (partition_scan_out[1])
   );
 
@@ -449,7 +450,7 @@ module lanier_fec #(
     .mbist_fail       (mbist_fail[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
+    .scan_in          (partition_scan_in[2]),
     .scan_out         (partition_scan_out[2])
   );
 
@@ -482,7 +483,7 @@ module lanier_fec #(
     .mbist_fail       (mbist_fail[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
+    .scan_in          (partition_scan_in[3]),
     .scan_out         (partition_scan_out[3])
   );
 
@@ -754,7 +755,17 @@ module lanier_fec #(
 
   assign memory_fail[19:16] = fifo_mbist_fail;
 
-  // Scan chains are stitched by the flow
+  // Join the partition chains
+  // Top chain k starts with chains 2(k mod 2) and 2(k mod 2)+1 of partition u_channel(k/2). The flow
+  // stitches the top's own flops after them, so the partition pins are fixed here.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_partition_chain
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign partition_scan_in[channel][2 * half] = scan_in[2 * channel + half];
+      assign partition_scan_in[channel][2 * half + 1] = partition_scan_out[channel][2 * half];
+    end
+  end
+
+  // Scan chains end in the top's flops, stitched by the flow
   assign scan_out = '0;
 
 endmodule
