@@ -266,7 +266,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $order_file
 
-# Legalize
+# Repair the chain links.
+# A link can run between two bands or across the column, and a flop at its start may also
+# drive a reset or configuration tree.
+estimate_parasitics -placement
+repair_design
+fence_new_cells
 detailed_placement
 
 # Repair setup on the placed wires.
