@@ -95,7 +95,10 @@ Test
 
 Scan uses mux flops. The top has nine chains (``scan_in[8:0]``,
 ``scan_out[8:0]``): chains 0 to 7 hold the ``core_clk`` flops of the top and
-the four partitions, and chain 8 the ``pclk`` flops. The TAP's flops are not
+the four partitions, and chain 8 the ``pclk`` flops. Each of chains 0 to 7
+passes two partition chains first and the top's flops after them. The
+order of every chain is written to ``scan_chains.txt`` in each level's
+build folder. The TAP's flops are not
 scanned. Hold ``test_mode`` at 1 for the whole scan test: it forces the clock
 gates open, keeps the SRAMs disabled and bypasses the reset synchronizers.
 

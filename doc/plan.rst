@@ -447,10 +447,12 @@ buffers, and the IR map is recorded before and after each change.
 Test
 ====
 
-Scan uses mux flops. Each partition has four chains. The top stitches its
-own ``core_clk`` flops and the sixteen partition chains into chains 0 to 7,
-two partition chains and a share of the top flops in each, and its ``pclk``
-flops into chain 8. The TAP flops are not scanned, because the TAP must keep
+Scan uses mux flops. Each partition has four chains. Top chain k (0 to 7)
+starts with chains 2(k mod 2) and 2(k mod 2)+1 of partition ``u_channel``
+k/2, which the top RTL joins to ``scan_in[k]`` and to each other, so that
+the partitions' inputs are the same in the RTL and the netlist. The flow
+then stitches an eighth of the top's ``core_clk`` flops after them, by
+location, and the ``pclk`` flops into chain 8. The TAP flops are not scanned, because the TAP must keep
 working while the rest is in test. ``test_mode`` opens the clock gates, keeps
 the SRAMs disabled and bypasses the reset synchronizers during scan. The
 chain lengths are recorded in ``runs/``.
