@@ -61,9 +61,9 @@ reason = "raw resets, asserted asynchronously and released through each domain's
 
 [[crossing]]
 scheme = "reset"
-from = ["control_stage"]
+from = ["control_stage", "u_core_reset_sync.held"]
 modes = ["func", "mbist"]
-reason = "the core's reset is taken into the pclk domain through a reset synchronizer, so that STATUS[0] and pslverr see it"
+reason = "the core's reset (the synchronized reset ANDed with its control-region stage) is taken into the pclk domain through a reset synchronizer, so that STATUS[0] and pslverr see it"
 
 [[crossing]]
 scheme = "other"
