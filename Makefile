@@ -218,9 +218,9 @@ FLAT_PARTITION_DIR ?= $(P)
 FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
-	flat-timing flat-timing-partition
+	flat-timing flat-timing-partition flat-ir flat-ir-fails
 
-checks: scan-check xprop geometry-top flat-timing
+checks: scan-check xprop geometry-top flat-timing flat-ir
 
 scan-check: scan-check-partition scan-check-top
 
@@ -274,6 +274,26 @@ flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_f
 	  ( $(call layout,scripts/flat_timing.tcl,$(PARTITION),$(CHECKS)/flat/$(PARTITION),$(FLAT_PARTITION_DIR)/6_final.v,$(PARTITION_SDC),$(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
 	  grep -E '^flat: (ok|FAIL|PASS)' $(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
+
+# Flat IR drop across both levels at 1.25 times each level's sign-off power.
+# The power tables are those of each level's last whole sign-off run.
+FLAT_IR_TOP_POWER ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+FLAT_IR_PARTITION_POWER ?= $(BUILD)/signoff/$(PARTITION)/power/instances.tsv
+flat_ir_env = FLAT_IR_TOP_DB=$(abspath $(FLAT_TOP_DIR)/6_final.odb) FLAT_IR_PARTITION_DB=$(abspath $(FLAT_PARTITION_DIR)/6_final.odb) \
+	FLAT_IR_TOP_POWER=$(abspath $(FLAT_IR_TOP_POWER)) FLAT_IR_PARTITION_POWER=$(abspath $(FLAT_IR_PARTITION_POWER))
+
+flat-ir: $(FLAT_TOP_DIR)/6_final.odb $(FLAT_PARTITION_DIR)/6_final.odb
+	@export $(flat_ir_env); \
+	( $(call layout,scripts/flat_ir.tcl,$(TOP),$(CHECKS)/flat_ir,$(FLAT_TOP_DIR)/6_final.v,$(TOP_SDC),$(CHECKS)/flat_ir/flat_ir.log,typical) ); \
+	status=$$?; grep -E '^flat ir: (ok|FAIL|PASS)' $(CHECKS)/flat_ir/flat_ir.log; exit $$status
+
+# Check that a partition share under the measured one fails
+flat-ir-fails: $(FLAT_TOP_DIR)/6_final.odb $(FLAT_PARTITION_DIR)/6_final.odb
+	@export $(flat_ir_env) FLAT_IR_PARTITION_SHARE=0.05; \
+	if ( $(call layout,scripts/flat_ir.tcl,$(TOP),$(CHECKS)/flat_ir_fails,$(FLAT_TOP_DIR)/6_final.v,$(TOP_SDC),$(CHECKS)/flat_ir_fails/flat_ir.log,typical) ) > /dev/null; then \
+	  echo "flat ir: a partition share of 0.05% passed"; exit 1; \
+	fi; \
+	grep -E '^flat ir: FAIL, (VDD|VSS) inside the worst partition' $(CHECKS)/flat_ir_fails/flat_ir.log
 
 # Continuous integration, about 15 minutes on 15 cores
 ci: tools-check model
