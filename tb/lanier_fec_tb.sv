@@ -323,6 +323,7 @@ module lanier_fec_tb;
             expected_packet made;
             made = model[c].add_source(packet.payload, packet.model_length, packet.model_error, cycle);
             made.timed = packet.timed;
+            packet.made = made;
             if (verbose) note($sformatf("ingress %0d: ESI %0d, %0d bytes, group %0d of %0d", c, made.esi, packet.payload.size(),
                                         model[c].group_count, model[c].group_ratio));
           end
@@ -331,6 +332,7 @@ module lanier_fec_tb;
         if (pace[c] == PACE_RATE) credit[c] -= bytes;
         beat_index[c]++;
         if (beat_index[c] == packet.beats()) begin
+          if (packet.made != null && packet.fate == FATE_NORMAL) packet.made.ingress_last_cycle = cycle;
           current[c] = null;
           finished[c]++;
         end
@@ -413,6 +415,16 @@ module lanier_fec_tb;
   longint egress_packets = 0;
   int repairs_with_gaps = 0;
 
+  // Start of each egress packet, for the merge's rule on packets that are not yet stored.
+  // A channel counts as busy once its next packet has been accepted for IDLE_LAG cycles, which covers
+  // the framer and partition pipelines that bring it to out_idle and the merge's grant ahead of eg_tvalid.
+  localparam int IDLE_LAG = 48;
+  bit egress_shown = 0;
+  longint egress_shown_cycle = 0;
+  bit [CHANNELS-1:0] busy_at_start = '0;
+  int early_starts = 0;
+  int early_busy = 0;
+
   initial begin
     for (int c = 0; c < CHANNELS; c++) begin
       received_source[c] = 0;
@@ -441,6 +453,24 @@ module lanier_fec_tb;
       text = {text, $sformatf(", ESI %0d", {data[data.size() - 4], data[data.size() - 3], data[data.size() - 2],
                                            data[data.size() - 1]})};
     return text;
+  endfunction
+
+  function automatic bit channel_busy(int c);
+    return model[c].queue.size() > 0 && model[c].queue[0].ingress_cycle + IDLE_LAG <= cycle;
+  endfunction
+
+  // A source packet that appears before its ADU is in may only go under the idle rule
+  function automatic void check_start(expected_packet packet, int channel);
+    if (packet.repair || packet.ingress_last_cycle < 0 || egress_shown_cycle > packet.ingress_last_cycle) return;
+    early_starts++;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != channel && busy_at_start[c]) begin
+        early_busy++;
+        fail($sformatf("%s appeared on eg_* in cycle %0d, before its last mapper beat in cycle %0d, while channel %0d was busy",
+                       describe(packet), egress_shown_cycle, packet.ingress_last_cycle, c));
+        break;
+      end
+    end
   endfunction
 
   // Match a whole egress packet against the next packet of every channel
@@ -487,6 +517,7 @@ module lanier_fec_tb;
 
     packet = model[found].queue.pop_front();
     if (verbose) note($sformatf("egress: %s", describe(packet)));
+    check_start(packet, found);
     if (packet.repair) begin
       received_repair[found]++;
       if (egress_line_only && egress_gaps > 0) repairs_with_gaps++;
@@ -532,12 +563,14 @@ module lanier_fec_tb;
     if (last) begin
       egress_open = 0;
       check_packet(user);
+      egress_shown = 0;
     end
   endfunction
 
   always @(posedge core_clk) begin
     if (!checking) begin
       egress_open = 0;
+      egress_shown = 0;
       egress_was_waiting = 0;
     end else if (!core_rst_n) begin
       // The MAC drops a packet cut off by the reset
@@ -545,6 +578,7 @@ module lanier_fec_tb;
       if (eg_tdata !== '0 || eg_tkeep !== '0 || eg_tlast !== 1'b0 || eg_tuser !== 1'b0)
         fail("egress outputs are not 0 during core reset");
       egress_open = 0;
+      egress_shown = 0;
       egress_was_waiting = 0;
       sink_credit = 0.0;
     end else begin
@@ -565,6 +599,13 @@ module lanier_fec_tb;
       waiting_keep = eg_tkeep;
       waiting_last = eg_tlast;
       waiting_user = eg_tuser;
+
+      // Note the cycle in which a packet appears, and which other channels were busy then
+      if (eg_tvalid === 1'b1 && !egress_shown) begin
+        egress_shown = 1;
+        egress_shown_cycle = cycle;
+        for (int c = 0; c < CHANNELS; c++) busy_at_start[c] = channel_busy(c);
+      end
 
       if (egress_open && !eg_tvalid) egress_gaps++;
       if (egress_open && (sink_mode != SINK_LINE || sink_hold)) egress_line_only = 0;
@@ -2432,6 +2473,8 @@ module lanier_fec_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (egress_beats == 0 && test_name != "apb" && test_name != "mbist") fail("no egress beat was seen");
+    note($sformatf("egress starts: %0d source packets appeared before their ADU was in, %0d of them while another channel was busy",
+                   early_starts, early_busy));
     finish_run();
   end
 

@@ -142,6 +142,8 @@ package lanier_fec_tb_pkg;
   localparam int FATE_STALLED = 2;
   localparam int FATE_SWALLOWED = 3;
 
+  typedef class expected_packet;
+
   class mapper_packet;
     byte unsigned payload [];
     int start_delay;
@@ -153,6 +155,7 @@ package lanier_fec_tb_pkg;
     bit model_error;
     bit timed;
     longint first_cycle;
+    expected_packet made;
 
     function int beats();
       return (payload.size() + 7) / 8;
@@ -173,6 +176,7 @@ package lanier_fec_tb_pkg;
     int unsigned esi;
     int number;
     longint ingress_cycle;
+    longint ingress_last_cycle = -1;
     bit timed;
     int repair_pt [$];
     int unsigned repair_ssrc [$];
