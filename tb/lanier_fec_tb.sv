@@ -1145,6 +1145,9 @@ module lanier_fec_tb;
 
   // Assert the resets just after time 0, so that their falling edges reach the asynchronous resets
   task automatic release_resets();
+    // Keep the design's assertions off until a clock edge has applied the reset. From an unknown
+    // start a reset derived inside the design may already be low, and then no falling edge reaches it.
+    $assertoff;
     #0.2;
     core_rst_n = 1'b0;
     presetn = 1'b0;
@@ -1154,6 +1157,7 @@ module lanier_fec_tb;
     repeat (2) @(posedge core_clk);
     repeat (2) @(posedge pclk);
     #0.5 checking = 1;
+    $asserton;
     repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
     #2.3 presetn = 1'b1;
     @(negedge tck);
@@ -2259,7 +2263,9 @@ module lanier_fec_tb;
     pulse_core_reset();
     wait_core_back();
     apb_expect(REG_STATUS, 32'h0, 32'h1f);
-    if (scan_out !== 9'h0) fail($sformatf("scan_out is %03h", scan_out));
+
+    // Leave scan_out unchecked. It is 0 only in the RTL, and once the chains are stitched it
+    // carries the last flop of each chain, which holds functional data while scan_en is 0.
     test_mode = 1'b0;
     wait_cycles(8);
     pulse_core_reset();
