@@ -199,19 +199,63 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Find the partition pin that a net drives, through the buffers on it
+proc driven_block_pin {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  if {$depth < 8} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set found [driven_block_pin [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Stitch the chains.
-# The core flops are split by height, from north to south, into eight equal parts. Chain k
-# starts with two chains of partition u_channel(k/2), which the RTL joins to port scan_in[k],
-# and goes on through part k from the partition column eastward and back to the west edge.
+# Chain k starts with two chains of partition u_channel(k/2), which the RTL joins to port
+# scan_in[k]. The core flops are split by height into eight equal parts, and each chain takes
+# a part beside its partition, from the partition column eastward and back to the west edge.
 # Chain 8 takes the pclk flops. No chain may end on a synchronizer's first stage.
 set core_flops [lsort -integer -decreasing -index 2 $core_flops]
 set core_chains [expr {$scan_chains - 1}]
 set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 set order_file [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+
+  # Start after the partition chains that the port drives, or at the port
   if {$chain < $core_chains} {
-    set members [lreverse [snake [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]]
+    set head [driven_block_pin [$in_term getNet]]
+    if {$head eq ""} {
+      error "scan_in\[$chain\] drives no partition"
+    }
+    set partition [$head getInst]
+    set first [string trim [string map {scan_in ""} [[$head getMTerm] getName]] {[]}]
+    set second [expr {$first + 1}]
+    set link [[$partition findITerm "scan_out\[$first\]"] getNet]
+    if {$link eq "NULL" || $link ne [[$partition findITerm "scan_in\[$second\]"] getNet]} {
+      error "[$partition getName] chains $first and $second are not joined in the netlist"
+    }
+    set previous [net_of [$partition findITerm "scan_out\[$second\]"] "[$partition getName]_scan_out_$second"]
+    puts $order_file "$chain [$partition getName]/scan_in\[$first\]"
+    puts $order_file "$chain [$partition getName]/scan_in\[$second\]"
+    set part [expr {2 * [lsearch $partitions [$partition getName]] + $first / 2}]
+    set members [lreverse [snake [lrange $core_flops [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]]]
   } else {
+    set previous [$in_term getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $in_term connect $previous
+    }
     set members [snake $apb_flops]
   }
 
@@ -224,28 +268,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
     set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-  }
-
-  # Start after the partition chains, or at the port
-  if {$chain < $core_chains} {
-    set partition [$block findInst [lindex $partitions [expr {$chain / 2}]]]
-    set first [expr {2 * ($chain % 2)}]
-    set second [expr {$first + 1}]
-    set head [[$partition findITerm "scan_in\[$first\]"] getNet]
-    set link [[$partition findITerm "scan_out\[$first\]"] getNet]
-    if {$head eq "NULL" || $link eq "NULL" || $link ne [[$partition findITerm "scan_in\[$second\]"] getNet]} {
-      error "[$partition getName] chains $first and $second are not joined in the netlist"
-    }
-    set previous [net_of [$partition findITerm "scan_out\[$second\]"] "[$partition getName]_scan_out_$second"]
-    puts $order_file "$chain [$partition getName]/scan_in\[$first\]"
-    puts $order_file "$chain [$partition getName]/scan_in\[$second\]"
-  } else {
-    set in_term [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$in_term getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $in_term connect $previous
-    }
   }
 
   foreach flop $members {
