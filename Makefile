@@ -42,7 +42,7 @@ export FLOW_PARTITION_VIEWS := $(abspath $(P)/views)
 PARTITION_LEF := $(P)/views/$(PARTITION).lef
 PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 
-.PHONY: all partition top handoff readme-picture synth-partition floorplan-partition place-partition \
+.PHONY: all partition top handoff readme-picture ir-maps synth-partition floorplan-partition place-partition \
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff clean
 
@@ -146,6 +146,14 @@ readme-picture: $(T)/6_final.def
 	IMAGE_WIDTH=480 $(call picture,$(T)/6_final.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$(T)/readme.png)
 	mkdir -p doc/images
 	cp $(T)/readme.png doc/images/lanier_fec.png
+	IMAGE_WIDTH=480 $(call picture,$(P)/6_final.def,$(call sram_lef,$(BANK)),$(P)/readme.png)
+	cp $(P)/readme.png doc/images/fec_channel.png
+
+# IR maps of both rails from the last flat IR run, for the documents
+ir-maps: flat-ir
+	mkdir -p doc/images
+	cp $(CHECKS)/flat_ir/VDD.png doc/images/ir_vdd.png
+	cp $(CHECKS)/flat_ir/VSS.png doc/images/ir_vss.png
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
