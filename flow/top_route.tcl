@@ -34,6 +34,47 @@ if {$start ni {4_cts 5_1_grt}} {
 }
 open_stage $start
 
+# Put a diode beside each partition input.
+# The router's antenna check counts no gate area behind a partition's pins, so a net that
+# ends on one can break the antenna rule unseen. Sign-off found one such net on Metal4.
+if {$start eq "4_cts"} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+  set diodes 0
+  foreach name $partitions {
+    set partition [$block findInst $name]
+    set outline [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$x >= [$outline xMax] - $offset} {
+        set x [expr {[$outline xMax] + $offset}]
+      } elseif {$x <= [$outline xMin] + $offset} {
+        set x [expr {[$outline xMin] - $offset}]
+      } elseif {$y >= [$outline yMax] - $offset} {
+        set y [expr {[$outline yMax] + $offset}]
+      } else {
+        set y [expr {[$outline yMin] - $offset}]
+      }
+      set cell [odb::dbInst_create $block $diode "partition_diode_$diodes"]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      incr diodes
+    }
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  puts "5_1_grt: $diodes diodes beside the partition inputs"
+}
+
 # Keep antenna ratios 30% under the rule, since detailed routes run longer than the guides
 set antenna_margin 30
 
