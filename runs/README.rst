@@ -119,3 +119,42 @@ are ideal. A record of each numbered run is in this folder.
      - 43, cleared
      - 0 (router)
      - about 886,000
+   * - 10
+     - partition
+     - whole sign-off (fec_channel)
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 464,394
+   * - 10
+     - top
+     - whole sign-off, top_full1
+     - +1.037
+     - 0
+     - +0.143
+     - 68, cleared
+     - not finished
+     - 889,834
+   * - 10
+     - top
+     - whole sign-off (lanier_fec)
+     - +1.042
+     - 0
+     - +0.142
+     - 67, cleared
+     - 0
+     - 898,692
+
+RTL freeze
+==========
+
+The RTL is frozen at commit db97099, the last change to ``rtl/``, which
+joined the partition scan chains to the top chains so that both levels'
+netlists give the partitions the same inputs as the RTL. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+here.
+
+The figures of ``runs/signoff.csv`` were written by the sign-off command
+(``--record``) in the runs of record 10.

@@ -1,0 +1,31 @@
+name,figure,value
+fec_channel,bench_channel_mbps,1500
+fec_channel,bench_first_word_cycles,8
+fec_channel,cell_area_um2,464394
+fec_channel,core_area_um2,1.94673e+06
+fec_channel,die_area_um2,2.00815e+06
+fec_channel,excepted_endpoints,7650
+fec_channel,exceptions,6
+fec_channel,hold_slack_ns,0.060549
+fec_channel,max_delays_ns,58.51
+fec_channel,period_ns,8.51
+fec_channel,power_mw,30.8029
+fec_channel,setup_slack_ns,0.997294
+fec_channel,synth_cells,21303
+fec_channel,timed_endpoints,35817
+fec_channel,wire_length_um,1.72608e+06
+lanier_fec,bench_channel_mbps,1500
+lanier_fec,bench_first_word_cycles,8
+lanier_fec,cell_area_um2,898692
+lanier_fec,core_area_um2,1.9081e+07
+lanier_fec,die_area_um2,1.98913e+07
+lanier_fec,excepted_endpoints,19194
+lanier_fec,exceptions,18
+lanier_fec,hold_slack_ns,0.14213
+lanier_fec,max_delays_ns,178.51
+lanier_fec,period_ns,8.51
+lanier_fec,power_mw,186.343
+lanier_fec,setup_slack_ns,1.0416
+lanier_fec,synth_cells,32417
+lanier_fec,timed_endpoints,67828
+lanier_fec,wire_length_um,5.97452e+06

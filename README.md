@@ -12,45 +12,60 @@ BIST of all 20 SRAMs.
 
 ![Routed top level: four partitions in a column on the west edge, the L around the MAC's notch](doc/images/lanier_fec.png)
 
-**Status: not signed off.** Both levels are routed to GDS from one `make`, and most sign-off
-checks pass; the open items are listed below and in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS from one `make`. The top's whole
+sign-off run ends SIGNOFF OPEN with every check passed but `levels`, which waits for a
+passing run of the partition, and the partition's run is held back by its mutants (25 of 30
+caught, bar 26). The RTL is frozen at commit db97099 (see `runs/`).
+
+![Routed partition: four 512x64 banks in the corners, the logic between them](doc/images/fec_channel.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the runs are recorded in `runs/`.
-Partition figures are from the whole sign-off run `fec_channel_full2` on commit 8a2b241,
-top figures from the sign-off runs `lanier_fec_nodrc1` and `lanier_fec_chk2` and the
-project's flat timing run on the layout of commit 6648f55, and, where run 09 is named,
-from the resized grid and hold repair of commit 5dd7183. Those marked *SRAM* rest on the kit's SRAM Liberty views.
+Figures come from the whole sign-off runs of record 10 in `runs/`: the partition's run
+(`build/signoff/fec_channel`) on the layout of commit 37136fc with the bench of commit
+65af87a, the top's run (`build/signoff/lanier_fec`) on commit 09d53a7, and the project's own
+checks on the layout of commit 09d53a7. Those marked *SRAM* rest on the kit's SRAM Liberty
+views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.988 ns | +1.403 ns | sign-off slack, run 09 (*SRAM*) |
-| Hold, fast corner, 0.05 ns uncertainty | >= 0 | +0.045 ns | +0.132 ns | sign-off slack, run 09 |
-| Core clock insertion, flat | <= 5.1 ns | 1.44 ns | 3.18 ns | sign-off clocks (partition), own flat timing (top) |
-| Core clock skew, flat | <= 0.7 ns | 0.26 ns | 0.33 ns | sign-off clocks (partition), own flat timing (top) |
-| Utilization | 52% / 54% | 51.9% floorplan, 54.7% routed | 54.0% floorplan, 55.2% routed (run 07) | floorplan check, sign-off placement |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +1.042 ns | sign-off slack (*SRAM*) |
+| Hold, fast corner | >= 0 | +0.061 ns | +0.142 ns | sign-off slack |
+| Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.20 ns | sign-off clocks (partition), own flat timing (top) |
+| Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.37 ns | sign-off clocks (partition), own flat timing (top) |
+| Utilization, by the plan's definition | 52% / 54% | 51.9% floorplan, 54.7% routed | 54.0% floorplan | floorplan check, sign-off placement |
 | Channels between partitions | <= 30 um | | 30.00 um | own geometry check |
-| Static IR drop at 1x virus (share of 1.6%) | 0.5% / 1.1% | 0.058% | 0.71% estimated, sign-off not run | sign-off ir; own estimate, run 09 |
+| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | 0.137% / 0.111% inside (share 0.625%) | 0.436% / 0.400% worst (top share 1.375%) | own flat IR run (VDD / VSS) |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.030% | 0.166% | sign-off ir |
+| Power at the virus | | 30.8 mW | 186.3 mW with four partitions | sign-off power |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | | 1,500 Mb/s | bench, test=workload |
 | First egress beat after first ingress handshake | <= 12 cycles | | 8 cycles | bench, test=latency |
-| Synthesized cells (ceiling 1.5 x locked) | 52,500 / 36,000 | 21,303 | 31,698 | sign-off size |
-| DRC and LVS | clean | pass, pass | not run yet | sign-off drc, lvs |
+| Synthesized cells (ceiling 1.5 x locked) | 52,500 / 36,000 | 21,303 | 32,417 | sign-off size |
+| Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
+| Mutants caught | >= 85% | 83.3% (open) | 86.7% | sign-off mutants |
+| DRC, LVS, antenna | clean | pass | pass | sign-off drc, lvs, antenna |
+| Setup and hold, flat over both levels | >= 0 | | +0.992 ns / +0.074 ns | own flat timing, worst mode and corner |
+
+The IR maps of both rails from the flat run are in `doc/images/ir_vdd.png` and
+`doc/images/ir_vss.png`.
 
 ## Closed and open
 
 Closed: the specification and reference model, the full RTL of both levels, a self-checking
-bench whose eleven runs pass, coverage of 99% of lines and branches, constraints for the `func`, `shift` and
-`mbist` modes, the flow of both levels to merged GDS and hand-off views, the partition's
-timing, routing, DRC, LVS, power and IR, and the top's timing at the slow corner, clock
-tree and geometry.
+bench whose eleven runs pass on the RTL and on both netlists from every start, constraints for
+the `func`, `shift` and `mbist` modes, the flow of both levels to merged GDS and hand-off
+views, and every sign-off check of both levels but the two below. The project's own checks
+pass on the final layout: scan shift through all nine top chains and the four partition
+chains, the four-state reset check, the floorplan and geometry checks, flat timing over both
+levels in every mode and corner, and the flat IR run.
 
-Open (each with its figure in `signoff/pending`): mutants below the bar at the partition
-(24 of 30; the top's draw passed its bar in the CI run of commit c403ae6), the
-top's sign-off IR drop (not run on the resized grid), the top's DRC and LVS
-(not run yet), the partitions' scan inputs that the RTL ties low, gate-level runs from
-random starts, the flat IR run across both levels, and the record of sign-off figures in
-`runs/signoff.csv`. The RTL is not frozen yet.
+Open (each with its figure in `signoff/pending`):
+
+- Partition mutants, 25 of 30 caught against a bar of 26. The five survivors change no
+  output of the top in any run: two registers without reset that are read only under a valid
+  flag, two mutants that make bank 3 read while idle, and a clock gate whose test pin is
+  inverted, which only keeps its clock running.
+- The top's `levels` check, which needs a passing run of the partition.
 
 ## Using the repository
 
@@ -58,10 +73,10 @@ random starts, the flat IR run across both levels, and the record of sign-off fi
 |---|---|
 | `make` | Synthesis, layout and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels, in about three minutes |
 | `make ci` | The test command: bench with coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks |
-| `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks |
+| `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks (scan shift, four-state, geometry, flat timing, flat IR) |
 | `make model` | The Python reference model's self-test |
 
-The project needs the machine's `signoff` command, the IHP SG13G2 kit in `$PDK_ROOT`,
+The project needs the machine's `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD, KLayout and Verilator, and the synthesis, layout, simulation and equivalence
 tools named in the tool notes in `tools/`, which also give their versions and which tool runs
 each step. `build/` is a working folder and is never committed.
