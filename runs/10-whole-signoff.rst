@@ -53,7 +53,8 @@ chain, the top core reset synchronizer's output also drove a long chain
 link, and global routing missed setup by 0.45 ns on its recovery paths;
 the placement stage now repairs the chain links after stitching. Those
 recovery paths still read -0.94 ns at placement with ideal clocks, and
-with +1.26 ns once the tree is built. The project's floorplan check then found chains 0
+the whole top has +1.28 ns of setup slack once the tree is built (flow
+report). The project's floorplan check then found chains 0
 to 7 running from one port into another chain's flops (734 elements, no
 end), because the flow chose each chain's partition by column order; it now
 follows the port's net to the partition pin. The run on that layout passed
