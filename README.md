@@ -72,7 +72,7 @@ Open (each with its figure in `signoff/pending`):
 | Command | What it does |
 |---|---|
 | `make` | Synthesis, layout and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels, in about three minutes |
-| `make ci` | The test command: bench with coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (915 s in a clean clone of commit 7f77c59) |
+| `make ci` | The test command: bench with coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (914 s in a clean clone of commit 7f77c59) |
 | `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks (scan shift, four-state, geometry, flat timing, flat IR) |
 | `make model` | The Python reference model's self-test |
 
