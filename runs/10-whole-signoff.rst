@@ -122,3 +122,20 @@ Gate-level runs             fail          pass          pass
 
 The run on commit 8add78a was stopped during mutants, after DRC and LVS, once
 the antenna fault was known, so its timing figures were not read.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone of commit 7f77c59 rebuilt both levels
+from the RTL, ran the command on each and then the project's checks, in 65
+minutes on 15 cores::
+
+    SIGNOFF OPEN fec_channel (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN lanier_fec (not signed off): 30 passed; open: levels
+    PASS  record       17 of 17 items passed
+    scan: PASS, 9 chains
+    flat ir: ok, VDD flat worst 0.436% (5.23 mV), limit 2.000%
+    flat ir: PASS
+
+Both levels' recorded figures were met again within 2%, and the flat IR run
+gave the same drops as on the working build.

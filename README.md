@@ -59,6 +59,11 @@ pass on the final layout: scan shift through all nine top chains and the four pa
 chains, the four-state reset check, the floorplan and geometry checks, flat timing over both
 levels in every mode and corner, and the flat IR run.
 
+`make signoff` in a clean clone of commit 7f77c59 rebuilt both levels and ran the command and
+the project's checks in 65 minutes: the partition ended SIGNOFF OPEN (28 checks passed, mutants
+open), the top SIGNOFF OPEN (30 passed, levels open), with every recorded figure within its
+2% of `runs/signoff.csv`, and every own check passed with the figures above.
+
 Open (each with its figure in `signoff/pending`):
 
 - Partition mutants, 25 of 30 caught against a bar of 26. The five survivors change no
