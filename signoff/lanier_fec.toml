@@ -21,6 +21,12 @@ sdc = ["constraints/lanier_fec.sdc"]
 name = "mbist"
 sdc = ["constraints/lanier_fec.sdc"]
 
+# Power over the sustained virus window of the workload run, all four channels at line rate
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

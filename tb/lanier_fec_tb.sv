@@ -1210,7 +1210,9 @@ module lanier_fec_tb;
                    received_source[2], received_source[3]));
     wait_cycles(6000);
     note("workload: measuring over 100000 cycles");
+    $display("FIGURE sustained_start_ns %0d", longint'($realtime));
     measure_rates(100000, rate);
+    $display("FIGURE sustained_end_ns %0d", longint'($realtime));
     lowest = rate[0];
     for (int c = 0; c < CHANNELS; c++) begin
       note($sformatf("workload: channel %0d accepted %0.1f Mb/s", c, rate[c]));
