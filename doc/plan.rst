@@ -315,7 +315,7 @@ Floorplan
 Partition
 ---------
 
-The partition is about 1.62 x 1.10 mm. Its four banks of 784.48 x 191.34 um
+The partition is 1,639.68 x 1,224.72 um. Its four banks of 784.48 x 191.34 um
 sit in the corners, the upper two in R0 with their pins facing down and the
 lower two mirrored (MX) with their pins facing up. The logic band between
 the rows of banks holds the bank data registers under each bank's pins, the
@@ -323,12 +323,13 @@ lanes beside each bank, and the pair sums and accumulator in the middle. Byte
 lane i of the upper and lower bank on one side lies at the same x, so pair
 sums run vertically and the two halves join once across the band.
 
-The width is two banks side by side (1,568.96 um) plus the channel between
-them and the core margin. The height then follows from the utilization
-target of 52%: with about 330,000 um2 of cells and 600,410 um2 of banks, the
-core needs 1.79 mm2, which is 1.10 mm at a width of 1.62 mm (52.2%). The
-floorplan script computes the height from the synthesized cell area, and the
-figures of each run are recorded in ``runs/``.
+The core is two banks side by side (1,568.96 um) plus the channel between
+them, 1,619.52 um wide, inside a margin of about 10 um. Its height follows
+from the utilization target of 52%. The floorplan script takes the
+synthesized cell area with scan flops counted, 410,321 um2 for the frozen
+netlist, adds the 600,410 um2 of banks and rounds the height up to whole
+rows, 1,202.04 um (51.9%). `Die and partition outlines`_ compares these
+figures with the first estimate.
 
 Ingress pins are on the west edge and every other signal pin is on the east
 edge, so data crosses the partition from west to east. The supply pins are
@@ -337,10 +338,10 @@ the TopMetal1 straps.
 Top
 ---
 
-The die outline is the L polygon of about 3.5 x 4.6 mm with the notch for the
-MAC and PCS at the northeast, a third of the width and a third of the
-height. The notch edges are block boundary, so the hand-off LEF and GDS leave
-the MAC free.
+The die outline is the L polygon of 3,915.36 x 5,080.32 um with the notch for
+the MAC and PCS at the northeast, a third of the width and a third of the
+height (1,305.12 x 1,693.44 um). The notch edges are block boundary, so the
+hand-off LEF and GDS leave the MAC free.
 
 The four partitions stand in one column near the west edge, ``u_channel0``
 at the south and ``u_channel3`` at the north, with 30 um plain channels
@@ -545,21 +546,374 @@ but they cannot keep the throughput goal with 1 KiB queues.
 Die and partition outlines
 --------------------------
 
-Utilization counts cells and macros over the core area. For the partition,
-(330,000 + 4 x 150,102) um2 / 0.52 = 1.79 mm2, so 1.62 x 1.10 mm. For the top,
-the content is the four partition footprints (7.13 mm2), the four FIFO SRAMs
-of 702.83 x 136.97 um (0.39 mm2) and about 0.23 mm2 of top cells (12,000 cells
-at the partition's mean cell size), 7.74 mm2 in all. At 54% that needs an
-L of 14.3 mm2. The L is 8/9 of its bounding box, so the box is 16.1 mm2. The
-column of four partitions and three channels is 4.49 mm tall, so the height
-is 4.6 mm with margins and the width 3.5 mm. Both outlines are recomputed
-from the first synthesis, and the die area becomes a goal at RTL freeze.
+Utilization counts cells and macros over the core area. The first estimate
+took about 330,000 um2 of partition cells, so (330,000 + 4 x 150,102) um2 /
+0.52 = 1.79 mm2, or 1.62 x 1.10 mm. For the top it took the four partition
+footprints (7.13 mm2), the four FIFO SRAMs of 702.83 x 136.97 um (0.39 mm2)
+and about 0.23 mm2 of top cells (12,000 cells at the partition's mean cell
+size), 7.74 mm2 in all. At 54% that needed an L of 14.3 mm2, 8/9 of a
+bounding box of 16.1 mm2. The column of four partitions and three channels
+was 4.49 mm tall, which gave 3.5 x 4.6 mm with margins.
+
+The floorplan scripts size both outlines from the synthesized cell area, with
+every flop counted as its scan flop. The partition's core is two banks and
+their channel wide and as tall as 52% needs, in whole rows. The top's core is
+as tall as the partition column, and its L is the core's bounding box, 45 um
+inside the die, less the notch. The width is the smallest, in steps of three
+sites, at which that L is 54% full, and the notch takes a third of the width
+and a third of the height. The frozen netlists (RTL of commit db97099) give
+the outlines below, as built in the whole sign-off run of record 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Partition
+     - First estimate
+     - Built
+   * - Die, width x height
+     - 1.62 x 1.10 mm
+     - 1,639.68 x 1,224.72 um
+   * - Die area
+     - 1.79 mm2, margins not counted
+     - 2,008,149 um2
+   * - Core, width x height
+     - as the die
+     - 1,619.52 x 1,202.04 um
+   * - Core area
+     - 1.79 mm2
+     - 1,946,728 um2
+   * - Cell area
+     - 330,000 um2
+     - 410,321 um2 at the floorplan, 464,394 um2 routed
+   * - Bank area
+     - 600,410 um2
+     - 600,410 um2
+   * - Utilization
+     - 52%
+     - 51.9% at the floorplan, 54.7% routed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Top
+     - First estimate
+     - Built
+   * - Bounding box, width x height
+     - 3.5 x 4.6 mm
+     - 3,915.36 x 5,080.32 um
+   * - Bounding box area
+     - 16.1 mm2
+     - 19,891,282 um2
+   * - Notch, width x height
+     - 1.17 x 1.53 mm
+     - 1,305.12 x 1,693.44 um (2,210,142 um2)
+   * - Die area of the L
+     - 14.3 mm2
+     - 17,681,139 um2
+   * - Core area of the L
+     - 14.3 mm2, margins not counted
+     - 16,870,886 um2, in a bounding box of 3,824.16 x 4,989.60 um
+   * - Partitions (4)
+     - 7.13 mm2
+     - 8,032,596 um2
+   * - FIFO SRAMs (4)
+     - 0.39 mm2
+     - 385,067 um2
+   * - Top cell area
+     - 0.23 mm2
+     - 690,301 um2 at the floorplan, 898,692 um2 routed
+   * - Utilization of the L core
+     - 54%
+     - 54.0% at the floorplan, 55.2% routed
+
+The partition's cells take 24% more area than estimated, so its core is 9%
+taller. The top's content at the floorplan is 9.11 mm2 instead of 7.74 mm2,
+because the partitions add 0.90 mm2 and the top's own cells 0.46 mm2 (see
+`Cell counts`_). Sign-off divides by the core's bounding box of
+19,081,029 um2, notch included, so it reports the top's utilization as
+48.8%. The routed figures are higher than those of the floorplan by the
+repair, hold and clock-tree cells of the layout.
+
+At RTL freeze the specification's limits took these outlines as goals on the
+die area. The partition's die may take at most 2,020,000 um2, and the top's
+bounding box at most 20,000,000 um2, which are the outlines that 52% and 54%
+give for the frozen netlists, rounded up. The built dies lie 0.6% and 0.5%
+below the goals. The floorplan scripts size the outlines from the cell area,
+so the partition can take about 4,750 um2 more cells before its core needs a
+row that breaks the goal. The top, with the partition unchanged, can take
+about 50,000 um2 more.
 
 Cell counts
 -----------
 
-The plan counts about 17,500 cells per partition and 12,000 of the top's
-own. The synthesized and placed counts are recorded in ``runs/``.
+The first estimate was about 17,500 cells per partition and 12,000 of the
+top's own. Synthesis of the frozen RTL gives 21,303 and 32,417 cells, with
+3,819 and 7,259 registers, in the whole sign-off run of record 10. These
+counts leave out the macros (banks, partitions and FIFO SRAMs). They are
+taken before layout, so they hold no scan flops, no repair or hold buffers
+and no clock tree.
+
+The synthesized netlists are flat, except that the top keeps its four ingress
+framers whole for their fences in the strip. Registers keep their RTL names,
+so the registers of each unit are counted in the netlists themselves. For the
+other cells, both levels were synthesized once more from the frozen RTL with
+the project's script, settings and constraints, but with the border of every
+unit kept. Those runs were made for this count alone and are not part of the
+flow. Kept borders stop some optimization across them, so they give 22,107
+cells for the partition and 32,793 for the top, 804 and 376 more than the
+flat netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Partition unit
+     - Copies
+     - Cells
+     - Registers
+   * - ``window_ctrl``, without the two below
+     - 1
+     - 4,402
+     - 880
+   * - ``input_buffer``
+     - 1
+     - 741
+     - 186
+   * - ``out_stream``
+     - 1
+     - 4,379
+     - 814
+   * - ``mac_array``, without ``symbol_align``
+     - 1
+     - 6,015
+     - 477
+   * - ``symbol_align``
+     - 4
+     - 1,558
+     - 192
+   * - ``coef_gen``, without ``tinymt32``
+     - 1
+     - 301
+     - 74
+   * - ``tinymt32``
+     - 1
+     - 1,895
+     - 238
+   * - ``bank_ram``, without the bank
+     - 4
+     - 1,631
+     - 820
+   * - ``bank_collar``
+     - 4
+     - 603
+     - 136
+   * - ``reset_sync``
+     - 1
+     - 3
+     - 2
+   * - ``fec_channel`` itself, buffers at the kept borders
+     - 1
+     - 579
+     - 0
+   * - Total, borders kept
+     -
+     - 22,107
+     - 3,819
+   * - Total, flat netlist
+     -
+     - 21,303
+     - 3,819
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Top unit
+     - Copies
+     - Cells
+     - Registers
+   * - ``ingress_framer``
+     - 4
+     - 8,025
+     - 2,000
+   * - ``egress_framer``
+     - 4
+     - 8,247
+     - 1,240
+   * - ``egress_fifo``, queue control
+     - 1
+     - 2,654
+     - 464
+   * - ``fifo_ram``, without the SRAM
+     - 4
+     - 280
+     - 132
+   * - ``fifo_collar``
+     - 4
+     - 439
+     - 124
+   * - ``egress_merge``
+     - 1
+     - 4,944
+     - 1,126
+   * - ``apb_regs``
+     - 1
+     - 3,015
+     - 630
+   * - ``cfg_sync``
+     - 1
+     - 4,206
+     - 1,309
+   * - ``jtag_tap``
+     - 1
+     - 309
+     - 102
+   * - ``mbist_ctrl`` of the banks
+     - 1
+     - 214
+     - 38
+   * - ``mbist_ctrl`` of the FIFO
+     - 1
+     - 206
+     - 36
+   * - ``mbist_sequencer``
+     - 1
+     - 137
+     - 39
+   * - ``reset_sync``, core and APB
+     - 2
+     - 6
+     - 4
+   * - ``lanier_fec`` itself
+     - 1
+     - 111
+     - 15
+   * - Total, borders kept
+     -
+     - 32,793
+     - 7,259
+   * - Total, flat netlist
+     -
+     - 32,417
+     - 7,259
+
+The estimate of 12,000 top cells had no split by unit. None of the 20,400
+extra cells come from the flow, because layout adds its cells after
+synthesis, and the scan swap exchanges each flop for a scan flop without
+adding one. They lie in what the top stores and in the words it selects
+between.
+
+- The framers take 16,272 cells and 3,240 registers, half of the top. Each
+  ingress framer registers two 64-bit beats at the pins, its 64-bit output
+  beat, an 88-bit sample of the per-packet settings, the 32-bit remainder of
+  the realign and a timestamp of 65 bits in two halves (500 registers). Each
+  egress framer holds a 128-bit packing word, the 64-bit middle beat, the
+  32-bit remainder, the timestamp and the repair sequence number (310
+  registers). The realign and the packing choose every byte from several
+  positions.
+- The configuration crosses into ``core_clk`` as one bundle of 572 bits,
+  which is held three times: in the APB registers, in the copy that
+  ``cfg_sync`` keeps still while the core samples it, and in the core's copy.
+  With the read-back of counters and BIST state and the APB read
+  multiplexer, ``apb_regs`` and ``cfg_sync`` take 7,221 cells and 1,939
+  registers. Their synchronizers are only 12 of those registers.
+- The merge takes 4,944 cells. Its output buffer is the ``eg_*`` registers
+  and a skid FIFO of four 128-bit words (640 registers), and it counts the
+  source, repair and error packets of each channel in 32-bit counters (384
+  registers).
+- The egress FIFO takes 3,373 cells. The queue control registers the 128-bit
+  write word at the SRAM pins and keeps the pointers and a descriptor for
+  each whole packet. The wrappers register the 128-bit read word and gate
+  the SRAM clocks, and the four collars take 439 cells.
+- The TAP, the two March controllers, the sequencer, the reset synchronizers
+  and the top's own logic take 983 cells.
+
+The kit's flops have no enable, so a register that loads only under a
+condition takes a select in front of its D pin. In the flat netlist 3,839 of
+the top's 7,080 AND-OR-invert gates drive a D pin, directly or through an
+inverter, and synthesis added 2,484 buffers for fan-out. The top's own cells
+take 584,668 um2 in synthesis (18.0 um2 a cell) and 690,301 um2 as scan
+flops at the floorplan. The estimate's mean cell size of 18.9 um2 was close,
+and its count was not.
+
+After layout, the routed DEF of each level lists every cell that the flow
+placed. Its COMPONENTS count includes the macros and the fill, and the
+sign-off figure placed_cells leaves both out. The split below takes the
+synthesized cells by their names in the synthesized netlist and the others
+by the names that each step of the flow gives the cells it adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells in the routed DEF
+     - Partition
+     - Top
+   * - Synthesized cells
+     - 19,452
+     - 30,595
+   * - of which registers (scan flops)
+     - 3,819 (3,819)
+     - 7,259 (7,157)
+   * - Gates that the setup repair put in for synthesized ones
+     - 0
+     - 516
+   * - Buffers and inverters of the slew, load, fan-out and setup repair
+     - 4,644
+     - 7,588
+   * - Strong drivers on nets across the partition column
+     - 0
+     - 378
+   * - Port buffers
+     - 278
+     - 550
+   * - Hold cells (delay cells and buffers)
+     - 1,130
+     - 8,612
+   * - Clock-tree buffers and inverters
+     - 1,041
+     - 1,324
+   * - Tie cells, one per tied pin
+     - 260
+     - 796
+   * - Antenna diodes
+     - 1
+     - 469
+   * - Cells without fill (placed_cells)
+     - 26,806
+     - 50,828
+   * - Fill cells
+     - 71,942
+     - 521,176
+   * - Cells with fill
+     - 98,748
+     - 572,004
+   * - Macros
+     - 4 banks
+     - 4 partitions, 4 FIFO SRAMs
+   * - COMPONENTS
+     - 98,752
+     - 572,012
+
+The repair took out 1,851 synthesized buffers and inverters in the partition
+and 1,822 synthesized cells at the top, most of them buffers, so fewer
+synthesized cells remain than synthesis made. The 102 registers of the TAP
+stay plain flops, since the TAP is not scanned. The rows hold no tap cells,
+which the flow never places, and no decap cells, which break the kit's
+Metal1 spacing rule M1.b.
+
+In the partition, 1,116 of the 1,130 hold cells sit in front of bank input
+pins, close to the 1,000 estimated in `Bank read path`_. The top repairs hold
+to 0.3 ns of slack at global routing, because detailed routing and
+extraction later take up to 0.23 ns, and to 0.2 ns on the extracted routes.
+These two steps put in 7,057 and 1,226 of its 8,612 hold cells. Of all
+the top's hold cells, 2,662 sit right in front of a scan-data pin and 237 in
+front of the FIFO SRAMs' pins.
+
+With its four partitions the whole design holds 158,052 cells without fill
+and 966,996 with it.
 
 Verification
 ============
