@@ -155,16 +155,45 @@ ir-maps: flat-ir
 	cp $(CHECKS)/flat_ir/VDD.png doc/images/ir_vdd.png
 	cp $(CHECKS)/flat_ir/VSS.png doc/images/ir_vss.png
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := $(BUILD)/handoff
+# Hand-off of both levels with a manifest.
+# GDS, netlist, LEF and Liberty are copied as the flow wrote them. SPEF of each corner and SDC
+# of each mode are written from the routed layout here, each in a session of its own with one
+# corner loaded. With HANDOFF_LAYOUTS empty and both build folders given by absolute path
+# (HANDOFF_PARTITION_DIR, HANDOFF_TOP_DIR), no layout rule applies, so the hand-off is taken
+# from layouts as they stand, such as a scratch copy.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LAYOUTS ?= partition top
+HANDOFF_PARTITION_DIR ?= $(P)
+HANDOFF_TOP_DIR ?= $(T)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift mbist
+HANDOFF_VIEWS := $(foreach level,$(PARTITION) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 
-handoff: partition top
-	mkdir -p $(HANDOFF)
-	@for level in $(PARTITION) $(TOP); do \
-	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/ || exit 1; \
-	done
-	@ls $(HANDOFF)
+# $(call handoff_session,SCRIPT,LEVEL,BUILD,SDC,CORNER,MODE)
+handoff_session = mkdir -p $(HANDOFF)/work && \
+	export HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_MODE=$(6) FLOW_PARTITION_VIEWS=$(abspath $(HANDOFF_PARTITION_DIR)/views) && \
+	( $(call layout,$(1),$(2),$(3),$(3)/6_final.v,$(4),$(HANDOFF)/work/$(@F).log,$(5)) ) && \
+	grep -E "^handoff (spef|sdc):" $(HANDOFF)/work/$(@F).log || { rm -f $@; exit 1; }
+
+handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_VIEWS)
+	python3 scripts/handoff_collect.py --out $(HANDOFF) \
+	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) flow/finish.tcl --level $(TOP) $(HANDOFF_TOP_DIR) flow/top_finish.tcl \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --layout-inputs rtl flow constraints tools designs design.json \
+	  --spef-script scripts/handoff_spef.tcl --sdc-script scripts/handoff_sdc.tcl
+
+$(HANDOFF)/$(PARTITION)_%.spef: $(HANDOFF_PARTITION_DIR)/6_final.def $(call src,scripts/handoff_spef.tcl)
+	@$(call handoff_session,scripts/handoff_spef.tcl,$(PARTITION),$(HANDOFF_PARTITION_DIR),$(PARTITION_SDC),$*)
+
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_PARTITION_DIR)/views/$(PARTITION).lef \
+	$(call src,scripts/handoff_spef.tcl)
+	@$(call handoff_session,scripts/handoff_spef.tcl,$(TOP),$(HANDOFF_TOP_DIR),$(TOP_SDC),$*)
+
+$(HANDOFF)/$(PARTITION)_%.sdc: $(HANDOFF)/$(PARTITION)_slow.spef $(call src,scripts/handoff_sdc.tcl $(PARTITION_SDC))
+	@$(call handoff_session,scripts/handoff_sdc.tcl,$(PARTITION),$(HANDOFF_PARTITION_DIR),$(PARTITION_SDC),slow,$*)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.spef $(call src,scripts/handoff_sdc.tcl $(TOP_SDC))
+	@$(call handoff_session,scripts/handoff_sdc.tcl,$(TOP),$(HANDOFF_TOP_DIR),$(TOP_SDC),slow,$*)
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# Hand-off collection and manifest
+
+import argparse
+import hashlib
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"handoff: git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def commit_of(paths):
+    """The last commit that changed these inputs, and whether the checkout changes them."""
+    commit = git("log", "-1", "--format=%h", "--", *paths)
+    if not commit:
+        return "not committed"
+    if git("status", "--porcelain", "--", *paths):
+        return f"{commit}, with local changes"
+    return commit
+
+
+def shown(path):
+    """A path under the checkout relative to it, any other in full."""
+    path = Path(path).absolute()
+    return path.relative_to(Path.cwd()) if path.is_relative_to(Path.cwd()) else path
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header, *rows]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--out", required=True, type=Path)
+parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "BUILD", "FINISH"))
+parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("--layout-inputs", nargs="+", required=True)
+parser.add_argument("--spef-script", required=True)
+parser.add_argument("--sdc-script", required=True)
+options = parser.parse_args()
+
+out = shown(options.out)
+work = out / "work"
+manifest = out / "MANIFEST"
+manifest.unlink(missing_ok=True)
+
+# List every file with its source, the script and log of its run, and its inputs
+layout_inputs = options.layout_inputs
+entries = []
+for name, build, finish in options.level:
+    build = shown(build)
+    views = build / "views"
+    entries.append((f"{name}.gds", build / "6_final.gds", finish, build / "6_finish.log", layout_inputs))
+    entries.append((f"{name}.v", build / "6_final.v", finish, build / "6_finish.log", layout_inputs))
+    entries.append((f"{name}.lef", views / f"{name}.lef", "flow/views.tcl", build / "views_slow.log", layout_inputs))
+    for corner in options.corners:
+        entries.append((f"{name}_{corner}.lib", views / f"{name}_{corner}.lib", "flow/views.tcl",
+                        build / f"views_{corner}.log", layout_inputs))
+    for corner in options.corners:
+        file = f"{name}_{corner}.spef"
+        entries.append((file, None, options.spef_script, work / f"{file}.log", layout_inputs + [options.spef_script]))
+    for mode in options.modes:
+        file = f"{name}_{mode}.sdc"
+        entries.append((file, None, options.sdc_script, work / f"{file}.log",
+                        layout_inputs + [options.spef_script, options.sdc_script]))
+
+# Check that every view and every log is there
+missing = []
+for file, source, script, log, inputs in entries:
+    for path in (source or out / file, log):
+        if not path.is_file() or path.stat().st_size == 0:
+            missing.append(path)
+if missing:
+    for path in missing:
+        print(f"handoff: FAIL, missing or empty {path}")
+    sys.exit(f"handoff: FAIL, {len(missing)} files missing, no manifest written")
+
+# Remove what an earlier hand-off left that this one does not hold
+expected = {entry[0] for entry in entries}
+for path in sorted(out.iterdir()):
+    if path.is_file() and path.name not in expected:
+        print(f"handoff: removing stale {path}")
+        path.unlink()
+
+# Copy the flow's views
+for file, source, script, log, inputs in entries:
+    if source:
+        shutil.copyfile(source, out / file)
+
+# Write the manifest
+rows = []
+for file, source, script, log, inputs in entries:
+    rows.append((file, sha256(out / file), f"{script}, {log}", commit_of(inputs)))
+head = git("log", "-1", "--format=%h %s")
+checkout = f"{head}, with local changes" if git("status", "--porcelain", "--untracked-files=no") else head
+text = f"""Lanier-FEC hand-off
+===================
+
+Collected by make handoff in a checkout of commit {checkout}.
+Commit is the last commit that changed the inputs of a file's run: the RTL, flow,
+constraints, tools and design files, and the hand-off scripts for SPEF and SDC.
+Made by names the script and the log of that run.
+
+{table(("File", "SHA-256", "Made by", "Commit"), rows)}
+"""
+manifest.write_text(text)
+print(f"handoff: {len(rows)} files in {out}, manifest {manifest}")

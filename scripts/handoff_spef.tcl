@@ -1,0 +1,121 @@
+# Hand-off parasitics of one corner
+
+source [file dirname [file normalize [info script]]]/../flow/common.tcl
+
+set out $::env(HANDOFF_OUT)
+set work $out/work
+file mkdir $work
+set spef $out/${level}_$corner.spef
+file delete -force $spef
+
+# Write the extraction rules of this corner.
+# The kit's reference rules hold the nominal model alone. Its other rules come at min, nom
+# and max, but at nom they cost the partition over 3 ns of setup against the reference. So
+# each value of the reference is scaled by the ratio of the max (slow) or min (fast) value
+# to the nom value at the same place in those rules.
+set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set reference_rules $kit_rules/IHP_rcx_patterns.rules
+set corner_models {slow max typical nom fast min}
+if {![dict exists $corner_models $corner]} {
+  error "no extraction model for the $corner corner"
+}
+set model [dict get $corner_models $corner]
+
+proc read_lines {file} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  return $lines
+}
+
+proc numeric_row {words} {
+  if {[llength $words] != 4} {
+    return 0
+  }
+  foreach word $words {
+    if {![string is double -strict $word]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set rules $work/${level}_$corner.rules
+if {$model eq "nom"} {
+  set rules $reference_rules
+} else {
+  set reference [read_lines $reference_rules]
+  set nominal [read_lines $kit_rules/ihp-sg13g2.nom.magic.rules]
+  set extreme [read_lines $kit_rules/ihp-sg13g2.$model.magic.rules]
+  if {[llength $reference] != [llength $nominal] || [llength $nominal] != [llength $extreme]} {
+    error "the kit's rules differ in length"
+  }
+  set section ""
+  set scaled {}
+  set ratios {}
+  foreach line $reference nominal_line $nominal extreme_line $extreme {
+    set words [regexp -all -inline {\S+} $line]
+    set nominal_words [regexp -all -inline {\S+} $nominal_line]
+    set extreme_words [regexp -all -inline {\S+} $extreme_line]
+    if {[lindex $words 0] eq "Metal"} {
+      set section [lindex $words 2]
+    }
+    if {![numeric_row $words]} {
+      if {$words ne $nominal_words || $words ne $extreme_words} {
+        error "the kit's rules differ in form: $line"
+      }
+      lappend scaled $line
+      continue
+    }
+    if {![numeric_row $nominal_words] || ![numeric_row $extreme_words]} {
+      error "the kit's rules differ in form: $line"
+    }
+
+    # Rows of resistance tables hold two spacings and the resistance, others a spacing,
+    # the coupling and fringe capacitance, and the resistance
+    set columns [expr {$section eq "RESOVER" ? {3} : {1 2 3}}]
+    foreach column $columns {
+      set nominal_value [lindex $nominal_words $column]
+      if {$nominal_value > 0} {
+        set ratio [expr {[lindex $extreme_words $column] / $nominal_value}]
+        lset words $column [format %.6g [expr {[lindex $words $column] * $ratio}]]
+        lappend ratios $ratio
+      }
+    }
+    lappend scaled [join $words " "]
+  }
+  set handle [open $rules w]
+  puts -nonewline $handle [join $scaled "\n"]
+  close $handle
+  set ratios [lsort -real $ratios]
+  puts [format "handoff spef: %s rules scaled by %.3f to %.3f, median %.3f" $model \
+    [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]]]
+}
+
+# Extract the routed layout
+read_timing_views
+read_db $build/6_final.odb
+set_layout_rules
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+
+# Time the functional mode on it.
+# Port delays count from the mean clock arrival, so the parasitics come before the
+# constraints, and again after them for the loads that the constraints set.
+read_spef $spef
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $spef
+set nets 0
+set handle [open $spef]
+while {[gets $handle line] >= 0} {
+  incr nets [string match "\\*D_NET *" $line]
+}
+close $handle
+if {!$nets} {
+  error "$spef holds no nets"
+}
+puts [format "handoff spef: %s %s, %d nets, func setup slack %.3f ns, hold slack %.3f ns" \
+  $level $corner $nets [worst_slack -max] [worst_slack -min]]
