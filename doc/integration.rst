@@ -1,109 +1,599 @@
-=======================
+======================
 Lanier-FEC integration
-=======================
+======================
 
 Lanier-FEC is delivered as one hardened block, ``lanier_fec``, which holds four
-placed copies of the hardened channel partition ``fec_channel``. You place it in
-the chip as an L-shaped macro that wraps the 10GbE MAC and PCS on their south
-and west sides. This page tells you what to connect and what the block assumes
-of its neighbours. The ports and registers are specified in Lanier-FEC
-interfaces, and the reasoning behind the floorplan and budgets is in the
-Lanier-FEC plan.
+placed copies of the hardened channel partition ``fec_channel``. You place it
+in the chip as an L-shaped block that wraps the 10GbE MAC and PCS on their
+south and west sides, with its egress stream facing the MAC across the inner
+edges of the notch. This page gives what you connect, what the block assumes
+of its neighbours and what was measured on the layout. The ports, registers
+and protocols are specified in Lanier-FEC interfaces, and the reasons for the
+floorplan and the budgets are in the Lanier-FEC plan.
 
-Views
-=====
+Every figure below names the run that made it. Unless a row says otherwise,
+the layout is the one of commit 09d53a7, whose whole sign-off and project
+checks are run record 10 (Whole sign-off of both levels). The figures will
+change with a new layout, so each sits in a table of its own.
 
-``make`` builds every view from a clean checkout. Each level has its own set.
+Hand-off
+========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - View
-     - Partition ``fec_channel``
-     - Top ``lanier_fec``
-   * - GDS
-     - ``build/fec_channel/6_final.gds``
-     - ``build/lanier_fec/6_final.gds``, with the partition GDS merged in
-   * - LEF
-     - ``build/fec_channel/views/fec_channel.lef``
-     - ``build/lanier_fec/views/lanier_fec.lef``
-   * - Liberty
-     - ``build/fec_channel/views/fec_channel_CORNER.lib`` for slow, typical and fast
-     - ``build/lanier_fec/views/lanier_fec_CORNER.lib``
-   * - Netlist, SPEF, SDC
-     - ``build/fec_channel/6_final.v``, ``.spef``, ``.sdc``
-     - ``build/lanier_fec/6_final.v``, ``.spef``, ``.sdc``
-
-Each Liberty view is written in a session that loads only its own corner, so
-the fast view carries fast clock-to-output times. The views are written from
-constraints without the ports' driving cells, so the chip's own drivers are
-counted once.
-
-Outline and pins
-================
-
-The die is drawn as the L polygon, so the LEF and GDS leave the MAC and PCS
-free. The notch takes the northeast third of the width and height. The
-egress pins (``eg_*``) sit on the notch's two inner edges, facing the MAC.
-Channels 2 and 3 enter on the west edge, channels 0 and 1 on the south edge
-near the southwest corner. APB and JTAG enter on the west edge between the
-first two partitions. Every input expects a driver no weaker than
-``sg13g2_buf_4`` and every output is sized for 10 fF.
-
-Clocks and resets
-=================
+``make handoff`` collects both levels into ``build/handoff``. It reads the
+layouts where ``make`` built them and rebuilds nothing that ``make`` would
+not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 34 66
 
-   * - Clock
-     - Frequency
-     - Notes
+   * - File (LEVEL is ``fec_channel`` or ``lanier_fec``)
+     - Content
+   * - ``LEVEL.gds``
+     - Routed layout, with the cells, the SRAMs and, for the top, the
+       partition merged in.
+   * - ``LEVEL.lef``
+     - Abstract with pins and obstructions.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of each corner.
+   * - ``LEVEL.v``
+     - Final netlist without fill cells.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - Constraints of each mode.
+   * - ``MANIFEST``
+     - Each file with its SHA-256, the script and log of the run that made
+       it, and the last commit that changed that run's inputs.
+
+Each Liberty and SPEF view is written in a session of its own with only its
+corner loaded. With several corners in one session the fast model would take
+the slow clock-to-output times and hide hold misses at your level. The
+Liberty views are written from constraints without the ports' driving cells,
+so your drivers are counted once.
+
+The parasitics are extracted from the routed database with the kit's
+reference rules at typical. The kit gives these rules at one corner only, so
+the slow and fast rules are the reference scaled, value by value, by the
+ratio of the kit's max or min rules to its nominal ones. The factors run from
+1.01 to 1.36 at slow (1.17 in the median) and from 0.64 to 0.99 at fast
+(0.84). Slow has the maximum RC, fast the minimum.
+
+The SDC of a mode is the level's constraints read in that mode on the slow
+parasitics and written back. Port budgets are written with a reference pin,
+a register whose clock arrives at the mean arrival (see `Port timing`_).
+The ``func`` and ``mbist`` files are identical, because the constraints
+treat the two modes alike.
+
+The sessions time ``func`` mode on the views they write. For the top, each
+partition is timed by its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``func``, setup / hold (ns)
+     - slow
+     - typical
+     - fast
+   * - ``fec_channel``
+     - +0.997 / +0.214
+     - +2.917 / +0.127
+     - +3.654 / +0.045
+   * - ``lanier_fec``
+     - +0.856 / +0.399
+     - +2.483 / +0.224
+     - +3.355 / +0.129
+
+These come from ``make handoff`` at commit 6ed3659 (logs in
+``build/handoff/work``). Sign-off, which times both levels flat, read
++1.042 ns of setup at slow and +0.142 ns of hold at fast for the top, and
++0.997 ns and +0.061 ns for the partition (record 10).
+
+Outline and placement
+=====================
+
+The block is an L of 3,915.36 x 5,080.32 um with the notch at the northeast.
+The notch is 1,305.12 um wide and 1,693.44 um tall, a third of each side,
+and holds the MAC and PCS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Vertex
+     - x (um)
+     - y (um)
+     - Edge to the next vertex
+   * - 1
+     - 0
+     - 0
+     - South edge
+   * - 2
+     - 3,915.36
+     - 0
+     - East edge
+   * - 3
+     - 3,915.36
+     - 3,386.88
+     - South edge of the notch
+   * - 4
+     - 2,610.24
+     - 3,386.88
+     - West edge of the notch
+   * - 5
+     - 2,610.24
+     - 5,080.32
+     - North edge
+   * - 6
+     - 0
+     - 5,080.32
+     - West edge
+
+The outline comes from the top's floorplan stage (``make top``,
+``build/lanier_fec/1_floorplan.log``). The layout's DEF gives it as the die
+area, and the GDS draws it on the die-area layer of the kit's layer map
+(189/4) and holds no other shape inside the notch.
+
+The core keeps a margin of 45.6 um along the east and west edges and
+45.36 um along the north and south edges, the notch edges included. Along
+the north and east edges and the notch the top's power grid ends at the edge
+of the core, so no supply metal comes closer to the notch than the margin.
+The project's geometry check found no TopMetal2 within 5 um of the notch
+(record 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Instance
+     - Origin x, y (um)
+     - Size (um)
+   * - ``u_channel1``
+     - 245.76, 46.08
+     - 1,639.68 x 1,224.72
+   * - ``u_channel0``
+     - 245.76, 1,300.80
+     - 1,639.68 x 1,224.72
+   * - ``u_channel2``
+     - 245.76, 2,555.52
+     - 1,639.68 x 1,224.72
+   * - ``u_channel3``
+     - 245.76, 3,810.24
+     - 1,639.68 x 1,224.72
+   * - FIFO SRAMs, four
+     - 2,443.20 to 3,869.39, 2,842.56 to 3,138.29
+     - 702.83 x 136.97 each
+
+The partitions stand in one column with 30 um channels between them, behind
+a 200 um strip of top logic along the west edge. The block routes signals
+up to TopMetal1 and carries its grid on TopMetal2, so none of your wiring can
+cross it.
+
+Pins
+====
+
+Pins on a horizontal edge are on Metal2 and pins on a vertical edge on
+Metal3, each 0.2 um wide and 0.72 um deep. Pins on the notch stand 0.22 um
+inside its edges. Every input expects a driver no weaker than
+``sg13g2_buf_4`` and every output is sized for a load of 10 fF. The spans are
+read from the hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``ing0_*``
+     - South
+     - Metal2
+     - x 140.64 to 211.68
+   * - ``ing1_*``
+     - South
+     - Metal2
+     - x 68.64 to 139.68
+   * - ``ing2_*``
+     - West
+     - Metal3
+     - y 3,392.34 to 3,580.50
+   * - ``ing3_*``
+     - West
+     - Metal3
+     - y 4,459.98 to 4,694.34
+   * - ``eg_tdata[73:0]``
+     - South edge of the notch
+     - Metal2
+     - x 2,638.56 to 3,887.04
+   * - ``eg_tdata[127:74]``, ``eg_tkeep``, ``eg_tlast``, ``eg_tready``,
+       ``eg_tuser``, ``eg_tvalid``
+     - West edge of the notch
+     - Metal3
+     - y 3,417.96 to 5,049.24
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - West
+     - Metal3
+     - y 1,477.98 to 1,550.22
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - West
+     - Metal3
+     - y 1,473.78 to 1,477.14
    * - ``core_clk``
-     - 117.5 MHz
-     - 20 MHz in scan shift. The block's own tree has an insertion delay of at
-       most 5.1 ns, so that you can balance it with the MAC's clock.
-   * - ``pclk``
-     - 50 MHz
-     - 20 MHz in scan shift.
-   * - ``tck``
-     - 10 MHz
-     - JTAG.
+     - South
+     - Metal2
+     - x 1,895.52
+   * - ``core_rst_n``
+     - South
+     - Metal2
+     - x 2,081.76
+   * - ``scan_en``, ``scan_in[8:0]``
+     - South
+     - Metal2
+     - x 1,996.32 to 2,004.96
+   * - ``scan_out[8:0]``, ``test_mode``
+     - South
+     - Metal2
+     - x 2,484.96 to 2,494.56
+   * - ``VDD``, ``VSS``
+     - West
+     - TopMetal2
+     - See `Power`_
+
+Clocks
+======
 
 The three clocks are asynchronous to each other, and the block synchronizes
-every crossing itself. The three resets are active low and asserted
-asynchronously, and each is released through the block's own synchronizer.
-Hold each reset for at least the minimum length that Lanier-FEC interfaces
-gives in its Resets section. When you assert ``core_rst_n``, the mappers and
-the MAC's stream side must abandon the packet that they are sending or
-receiving and restart at a packet boundary.
+every crossing itself. ``core_clk`` and ``pclk`` run at 20 MHz in scan shift.
+Insertion is the latest arrival at a register or SRAM clock pin after the
+clock pin of the block. For ``core_clk``, skew is the spread of the arrivals
+midway between their early and late values, and the mean is the mean of
+those midway arrivals. For ``pclk`` and ``tck`` the skew is the spread from
+the earliest to the latest arrival at the rising-edge registers, derates
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 20 14 14 12
+
+   * - Clock
+     - Period, ``func`` and ``mbist``
+     - Period, ``shift``
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean (ns)
+   * - ``core_clk``
+     - 8.51 ns
+     - 50 ns
+     - slow
+     - 3.204
+     - 0.373
+     - 2.901
+   * - ``core_clk``
+     - 8.51 ns
+     - 50 ns
+     - fast
+     - 1.549
+     - 0.281
+     - 1.294
+   * - ``pclk``
+     - 20 ns
+     - 50 ns
+     - slow / fast
+     - 1.368 / 0.655
+     - 0.177 / 0.084
+     -
+   * - ``tck``
+     - 100 ns
+     - 100 ns
+     - slow / fast
+     - 1.264 / 0.587
+     - 0.131 / 0.061
+     -
+
+The ``core_clk`` figures are measured flat over the top and the four
+partitions, 21,185 clock pins with the 48 SRAM clock pins, by
+``make flat-timing`` (record 10, reports in ``build/checks/flat/lanier_fec``),
+and the mean is computed from the same report. The specification asks for an
+insertion of 5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and ``tck`` figures come from the top's own
+finish report (``build/lanier_fec/reports/6_final.clock.rpt``, ``make top``),
+which times the nominal extraction.
+
+Balance the MAC's ``core_clk`` tree to the mean, so that the registers on
+the egress stream see the clock 2.90 ns after the block's ``core_clk`` pin at
+the slow corner and 1.29 ns after it at the fast one. The egress port budgets
+count from that mean, so any difference between the two trees comes off the
+3.0 ns budget on one side and off hold on the other. Do the same for the
+mappers on the ingress ports.
+
+Port timing
+===========
+
+Each budget is the time that the logic outside the block may take, from the
+clock edge at the block's mean register arrival to the pin for an input,
+and from the pin to the capturing edge for an output. Every port has a
+minimum delay of 0 ns, so an input must stay stable until the clock edge,
+and an output may change from the edge on, which leaves hold on your side to
+your own clock and wire delays. The budgets apply at every corner. In the hand-off SDC each one is written with
+a reference pin: ``g_channel[2].u_egress_framer.word_data[107]`` for
+``core_clk``, ``u_apb_regs.reg_dt[3]`` for ``pclk`` and
+``u_jtag_tap.dr_shift[26]`` for ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Ports
+     - Clock
+     - ``func`` and ``mbist`` (ns)
+     - ``shift`` (ns)
+   * - ``ing*_tdata``, ``ing*_tkeep``, ``ing*_tlast``, ``ing*_tvalid`` in
+     - ``core_clk``
+     - 3.4
+     - 20.0
+   * - ``ing*_tready`` out
+     - ``core_clk``
+     - 3.4
+     - 20.0
+   * - ``eg_tready`` in
+     - ``core_clk``
+     - 3.0
+     - 20.0
+   * - ``eg_tdata``, ``eg_tkeep``, ``eg_tlast``, ``eg_tuser``, ``eg_tvalid``
+       out
+     - ``core_clk``
+     - 3.0
+     - 20.0
+   * - ``apb_*`` in and out
+     - ``pclk``
+     - 9.0
+     - 20.0
+   * - ``tms``, ``tdi`` in, ``tdo`` out
+     - ``tck``
+     - 45.0
+     - 45.0
+   * - ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - ``core_clk``
+     - 0.851
+     - 20.0
+   * - ``scan_in[8]`` in, ``scan_out[8]`` out
+     - ``pclk``
+     - 2.0
+     - 20.0
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock,
+with a derate of 5% early and late on cells and nets. ``scan_en`` and
+``test_mode`` carry no budget. They are held at 0 in ``func`` and ``mbist``
+and at 1 in ``shift``, so keep them static in each mode. The three resets
+carry no budget either (see `Resets`_).
+
+Resets
+======
+
+The three resets are active low. Each is asserted asynchronously, and
+``core_rst_n`` and ``presetn`` are released through the block's own two-flop
+synchronizers, which ``test_mode`` bypasses, so you can drive them from any
+clock. ``trst_n`` resets the TAP directly. Inside the block each raw reset is
+bounded by its clock's period, with no hold check. Every clock must run
+while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Rule for you
+   * - ``core_rst_n``
+     - 400 ns
+     - The block drops ``ing*_tready`` and ``eg_tvalid`` at once and cuts
+       the egress packet in progress without ``tlast``. The mappers and
+       the MAC's stream side must abandon their current packet whenever
+       ``core_rst_n`` is asserted and start again at a packet boundary.
+       The MAC discards the part of a packet that it received without
+       ``tlast``.
+   * - ``presetn``
+     - 40 ns
+     - Reset the APB master with it. ``apb_pready`` stays 0 while it is
+       held. Traffic goes on, and every channel stops at its next packet
+       boundary once the reset configuration reaches the core.
+   * - ``trst_n``
+     - 200 ns
+     - Release it at a falling edge of ``tck``, so that the next rising edge
+       meets the recovery time of the TAP's flops.
+
+The lengths are derived in Lanier-FEC interfaces, section Resets, which
+also gives the effect of each reset on every port.
 
 Power
 =====
 
-The top distributes power on TopMetal2 (horizontal) over TopMetal1 straps of
-its own. Supply enters at five taps per rail, on TopMetal2, all on the west
-edge beside the partition column. Connect the chip's grid to these taps and nowhere else:
-the top's IR analysis takes them as its only sources. The top's TopMetal2
-stays at least 5 um inside the notch edges, so that the MAC's grid can run
-along them without breaking the TopMetal2 spacing rule of the kit.
+Supply enters at five taps of each rail, all on TopMetal2 along the west
+edge beside the partition column. Each tap is a TopMetal2 pin of
+30 x 60 um from x 5.6 to 35.6 um. Connect your grid to these taps and
+nowhere else, because the block's IR analysis takes them as its only
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Rail
+     - Taps, y of the lower edge (um)
+   * - ``VDD``
+     - 264.84, 1,262.76, 2,260.68, 3,258.60, 4,256.52
+   * - ``VSS``
+     - 763.80, 1,761.72, 2,759.64, 3,757.56, 4,755.48
+
+The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
+1.25 times the power of the virus workload. The block draws 186.3 mW at the
+virus (sign-off power, record 10, each partition counted with its own run's
+30.8 mW), so at 1.25 times that each rail carries about 194 mA through the
+taps. The flat IR run over both levels (``make flat-ir``, record 10) fed the
+grid at the taps alone and found the drops below. What is left of the 2% is
+yours for the chip grid between the supply and the taps, which also feeds
+the MAC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Rail
+     - Drop inside the block at 1.25 x virus
+     - Requirement
+     - Left for the chip grid up to the taps
+   * - ``VDD``
+     - 0.436% (5.23 mV)
+     - 2% (24 mV)
+     - 1.564% (18.77 mV)
+   * - ``VSS``
+     - 0.400% (4.80 mV)
+     - 2% (24 mV)
+     - 1.600% (19.20 mV)
+
+The worst drop lies at the clock feed of the strip on the column's east side,
+about 1.9 mm from the west edge. The block's planned shares, 0.625% inside
+each partition and 1.375% in the top at 1.25 times the virus, add up to the
+whole 2%, but the drops measured there (0.137% and 0.269% on ``VDD``) leave
+most of it free.
 
 Test
 ====
 
-Scan uses mux flops. The top has nine chains (``scan_in[8:0]``,
-``scan_out[8:0]``): chains 0 to 7 hold the ``core_clk`` flops of the top and
-the four partitions, and chain 8 the ``pclk`` flops. Each of chains 0 to 7
-passes two partition chains first and the top's flops after them. The
-order of every chain is written to ``scan_chains.txt`` in each level's
-build folder. The TAP's flops are not
-scanned. Hold ``test_mode`` at 1 for the whole scan test: it forces the clock
-gates open, keeps the SRAMs disabled and bypasses the reset synchronizers.
+Scan
+----
 
-Memory BIST runs at core speed and is started and read through the TAP or
-through APB. Disable every channel first. The TAP has no boundary-scan
-register, so EXTEST and SAMPLE/PRELOAD are not implemented, and ``tdo`` is
-driven low outside the shift states: give it a tri-state pad if your board
-chains several devices.
+Scan uses mux flops in nine chains. Chains 0 to 7 shift on ``core_clk`` and
+chain 8 on ``pclk``. Each of chains 0 to 7 passes two chains of one partition
+first and then 732 flops of the top, and chain 8 holds the 1,301 ``pclk``
+flops of the top. The TAP's flops are not scanned. The order of every chain
+is in ``build/lanier_fec/scan_chains.txt`` and
+``build/fec_channel/scan_chains.txt``, written when each level is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 20 20
+
+   * - Chain
+     - Clock
+     - Partition chains first
+     - Top flops
+     - Length
+   * - 0
+     - ``core_clk``
+     - ``u_channel0`` 0 and 1 (955, 955)
+     - 732
+     - 2,642
+   * - 1
+     - ``core_clk``
+     - ``u_channel0`` 2 and 3 (955, 954)
+     - 732
+     - 2,641
+   * - 2
+     - ``core_clk``
+     - ``u_channel1`` 0 and 1
+     - 732
+     - 2,642
+   * - 3
+     - ``core_clk``
+     - ``u_channel1`` 2 and 3
+     - 732
+     - 2,641
+   * - 4
+     - ``core_clk``
+     - ``u_channel2`` 0 and 1
+     - 732
+     - 2,642
+   * - 5
+     - ``core_clk``
+     - ``u_channel2`` 2 and 3
+     - 732
+     - 2,641
+   * - 6
+     - ``core_clk``
+     - ``u_channel3`` 0 and 1
+     - 732
+     - 2,642
+   * - 7
+     - ``core_clk``
+     - ``u_channel3`` 2 and 3
+     - 732
+     - 2,641
+   * - 8
+     - ``pclk``
+     - none
+     - 1,301
+     - 1,301
+
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Hold
+``test_mode`` at 1 for the whole scan test. It opens every clock gate, keeps
+every SRAM disabled and bypasses the reset synchronizers. Shift with
+``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,642 cycles
+to load the longest chain. The scan shift check on the final netlists
+(``make scan-check CHECK_STAGE=6_final``, record 10) shifted a marker through
+all nine top chains and the four partition chains at these lengths.
+
+Memory BIST
+-----------
+
+The BIST tests all 20 SRAMs at once, through their BIST ports and, when you
+ask for it, once more through their functional ports. You can start it and
+read it through APB or through the TAP, and both ways share one controller
+and one status. The core accepts a start only when every channel is
+disabled, so write 0 to ``CTRL`` first. A run with both passes ends within
+10,400 ``core_clk`` cycles after the paths have drained, and it clears every
+window and queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Step
+     - APB
+     - TAP
+   * - Start
+     - Write ``BIST_CTRL`` (0x010) with bit 0 = 1, and bit 1 = 1 for the
+       functional-port pass.
+     - Load ``MBIST_CTRL`` (code 1000), shift in bit 0 = 1 and bit 1 for
+       the functional-port pass, and pass through Update-DR.
+   * - Wait
+     - Poll ``STATUS`` (0x008) until bit 3 (done) is 1.
+     - Load ``MBIST_STATUS`` (code 1001), capture and shift until bit 21
+       (done) is 1.
+   * - Result
+     - ``STATUS`` bit 4 (pass) and ``BIST_FAIL`` (0x014), one bit per SRAM.
+     - Bit 22 (pass) and bits 19 to 0, one per SRAM.
+   * - After
+     - Enable the channels again through ``CTRL``.
+     - Enable the channels again through ``CTRL``.
+
+Lanier-FEC interfaces, section Memory BIST, gives the sequence and the bit
+of each SRAM.
+
+Known limits
+============
+
+* The hand-off LEF obstructs every layer over the whole bounding box, the
+  notch included, although the layout leaves the notch empty. Before you
+  place the MAC in the notch, cut the notch out of the abstract's
+  obstructions, for example along the die polygon of the GDS.
+* The Liberty views of each corner are timed on the nominal extraction, while
+  the SPEF views follow the corner's RC. The slow view therefore sees less
+  wire delay than the slow SPEF, and the fast view more than the fast SPEF,
+  which makes it slightly optimistic for hold.
+* The slow and fast SPEF come from rules scaled from the kit's typical rules,
+  not from rules that the kit gives for those corners.
+* The ``pclk`` and ``tck`` clock figures are not from the flat run. They
+  cover the top's registers at the nominal extraction.
+* IR drop was analysed statically, with ideal sources at the taps. Your
+  grid's resistance up to the taps, and dynamic drop, are not included.
+* The GDS holds no metal or Activ density fill. Your chip's fill must cover
+  the block.
+* The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
+  not provided, and ``tdo`` is driven low outside the shift states. Give it
+  a tri-state pad if the board chains several devices.
+* The block is not signed off. The partition's sign-off run is open on its
+  mutants (25 of 30 caught against a bar of 26), and the top's run is open
+  only on its check of the partition's run.
