@@ -257,7 +257,7 @@ FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
 	flat-timing flat-timing-partition flat-ir flat-ir-fails
 
-checks: scan-check xprop geometry-top flat-timing flat-ir
+checks: scan-check xprop geometry-top flat-timing flat-ir bist-tap bist-tap-fault
 
 scan-check: scan-check-partition scan-check-top
 
@@ -331,6 +331,54 @@ flat-ir-fails: $(FLAT_TOP_DIR)/6_final.odb $(FLAT_PARTITION_DIR)/6_final.odb
 	  echo "flat ir: a partition share of 0.05% passed"; exit 1; \
 	fi; \
 	grep -E '^flat ir: FAIL, (VDD|VSS) inside the worst partition' $(CHECKS)/flat_ir_fails/flat_ir.log
+
+# Memory BIST through the TAP on the final netlists of both levels
+BIST_TAP := $(CHECKS)/bist_tap
+BIST_TAP_NETLISTS := $(P)/6_final.v $(T)/6_final.v
+# Fault runs as SRAM:BIT[:functional], where SRAM is the SRAM's bit of BIST_FAIL: channel 2 bank 1 bit 17,
+# FIFO slice 2 bit 5, and channel 2 bank 1 bit 17 during the functional-port pass only
+BIST_TAP_FAULTS ?= 9:17 18:5 9:17:functional
+# Extra plusargs, such as +expect_memory=N to name another SRAM as the one that must fail
+BIST_TAP_ARGS ?=
+
+.PHONY: bist-tap bist-tap-fault
+
+# Threads pinned for comparable run times
+bist-tap bist-tap-fault: THREADS := 4
+
+# A header ahead of every file selects the SRAM models' functional view, which has no timing checks
+# to fire on the same-tick edges of a netlist without delays, and holds the fault's macros.
+# $(call bist_tap_files,NAME,DEFINES)
+bist_tap_files = mkdir -p $(BIST_TAP) && \
+	for define in FUNCTIONAL $(2); do echo '`define' $${define/=/ }; done > $(BIST_TAP)/$(1).svh && \
+	{ echo $(BIST_TAP)/$(1).svh; for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
+	  for netlist in $(BIST_TAP_NETLISTS); do echo $$netlist; done; echo tests/bist_tap/bist_tap_tb.sv; } > $(BIST_TAP)/$(1).f
+
+# $(call bist_tap_run,NAME,DEFINES)
+bist_tap_run = for netlist in $(BIST_TAP_NETLISTS); do \
+	  test -s $$netlist || { echo "bist-tap: $$netlist is missing"; exit 1; }; \
+	done; \
+	$(call bist_tap_files,$(1),$(2)); \
+	echo "bist-tap: $(1)"; start=$$(date +%s); \
+	$(call simulate,$(BIST_TAP)/$(1).f,bist_tap_tb,$(BIST_TAP_ARGS)) > $(BIST_TAP)/$(1).log 2>&1; \
+	status=$$?; \
+	grep -E 'bist_tap: (run [0-9]|fault|expected|IDCODE|BIST_FAIL|traffic: .* left|PASS|FAIL|ERROR)' $(BIST_TAP)/$(1).log \
+	  | grep -v ' ok$$'; \
+	echo "bist-tap: $(1) took $$(( $$(date +%s) - start )) s, exit status $$status"; \
+	grep -q 'bist_tap: PASS$$' $(BIST_TAP)/$(1).log || { echo "bist-tap: no PASS line in $(BIST_TAP)/$(1).log"; exit 1; }; \
+	test $$status -eq 0
+
+bist-tap:
+	@$(call bist_tap_run,clean,)
+
+bist-tap-fault:
+	@failed=0; for fault in $(BIST_TAP_FAULTS); do \
+	  IFS=: read -r memory bit pass <<< "$$fault"; \
+	  case "$$pass" in ""|functional) ;; *) echo "bist-tap: no such fault: $$fault"; failed=1; continue ;; esac; \
+	  name=stuck_$${memory}_$${bit}$${pass:+_$$pass}; \
+	  defines="STUCK_MEMORY=$$memory STUCK_BIT=$$bit$${pass:+ STUCK_FUNCTIONAL_PASS}"; \
+	  ( $(call bist_tap_run,$$name,$$defines) ) || failed=1; \
+	done; exit $$failed
 
 # Continuous integration, about 15 minutes on 15 cores
 ci: tools-check model

@@ -19,8 +19,10 @@ under version control:
    * - ``fec_channel/6_final.v``
      - dcef428d9f63c93cd98d7d2138a48bcb5591d5bea780b03c61e4c48b04b62905
 
-The two rules ran from a make include beside the Makefile, ``bist_tap.mk``,
-which holds the text of the ``bist-tap`` and ``bist-tap-fault`` rules:
+The runs below were made with the text of the Makefile's ``bist-tap`` and
+``bist-tap-fault`` rules in a make include beside the Makefile, before the
+rules moved into the Makefile unchanged. They now run as ``make bist-tap``
+and ``make bist-tap-fault``, and both are part of ``make checks``:
 
 .. code-block:: sh
 
