@@ -133,8 +133,10 @@ $(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl)
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
 
-$(T)/views/$(TOP).lef: $(T)/6_final.def $(call src,flow/views.tcl)
+# The abstract's obstructions follow the L, so that the notch stays free for the MAC
+$(T)/views/$(TOP).lef: $(T)/6_final.def $(call src,flow/views.tcl flow/abstract_outline.py)
 	$(call layout,flow/views.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/views_slow.log)
+	python3 flow/abstract_outline.py --def $(T)/6_final.def --lef $@
 	$(call layout,flow/views.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/views_typical.log,typical)
 	$(call layout,flow/views.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/views_fast.log,fast)
 

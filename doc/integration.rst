@@ -575,10 +575,12 @@ of each SRAM.
 Known limits
 ============
 
-* The hand-off LEF obstructs every layer over the whole bounding box, the
-  notch included, although the layout leaves the notch empty. Before you
-  place the MAC in the notch, cut the notch out of the abstract's
-  obstructions, for example along the die polygon of the GDS.
+* The hand-off LEF of the top gives the bounding box as its ``SIZE``, since
+  LEF has no outline other than a rectangle. Its obstructions cover every
+  layer over the L only (two rectangles, cut along the die polygon by
+  ``flow/abstract_outline.py``), so the notch is free for routing. A placer
+  that keeps macros' boxes apart still needs a placement blockage removed
+  or an overlap allowed before the MAC goes into the notch.
 * The Liberty views of each corner are timed on the nominal extraction, while
   the SPEF views follow the corner's RC. The slow view therefore sees less
   wire delay than the slow SPEF, and the fast view more than the fast SPEF,
