@@ -391,12 +391,14 @@ ci: tools-check model
 	$(MAKE) xprop
 
 # Sign-off of every level from a clean build, then the project's own checks
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
