@@ -29,45 +29,28 @@
     "sync": false
   },
   "bench": {
-    "top": "lanier_fec_tb",
+    "top": "fec_channel_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/fifo_ram.sv",
-      "rtl/fifo_collar.sv",
-      "rtl/egress_fifo.sv",
-      "rtl/ingress_framer.sv",
-      "rtl/egress_framer.sv",
-      "rtl/egress_merge.sv",
-      "rtl/apb_regs.sv",
-      "rtl/cfg_sync.sv",
-      "rtl/jtag_tap.sv",
-      "rtl/mbist_ctrl.sv",
-      "rtl/mbist_sequencer.sv",
-      "rtl/lanier_fec.sv",
       "tb/lanier_fec_tb_pkg.sv",
-      "tb/lanier_fec_tb.sv"
+      "tb/fec_channel_tb_pkg.sv",
+      "tb/fec_channel_tb.sv"
     ],
-    "instance": "dut.u_channel0",
     "inc": [],
-    "data": [
-      "tests/cases/tinymt32.hex",
-      "tests/cases/gf_mul.hex",
-      "tests/cases/coefficients.hex",
-      "tests/cases/repair_example.hex"
-    ],
-    "seconds": 20,
+    "data": [],
+    "seconds": 10,
     "plusargs": {
       "test=workload": "+test=workload",
       "test=latency": "+test=latency",
       "test=ratios": "+test=ratios",
       "test=lengths": "+test=lengths",
-      "test=errors": "+test=errors",
-      "test=contention": "+test=contention",
+      "test=clears": "+test=clears",
       "test=short_groups": "+test=short_groups",
-      "test=config": "+test=config",
+      "test=enable": "+test=enable",
+      "test=stalls": "+test=stalls",
+      "test=mbist": "+test=mbist",
       "test=resets": "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "test=apb": "+test=apb",
-      "test=mbist": "+test=mbist"
+      "test=random": "+test=random",
+      "test=random,seed=2": "+test=random +seed=2"
     },
     "timescale": "1ns/1ps"
   },

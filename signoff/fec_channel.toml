@@ -21,9 +21,10 @@ sdc = ["constraints/fec_channel.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The egress FIFO's SRAM, needed because the partition is tested where it stands in the top's bench
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 
 # Budgets at the boundary, 40% of the period on each side in every mode
 [[timing.port]]
