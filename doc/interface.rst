@@ -1135,13 +1135,24 @@ Input and output streams
 ``in_*`` carries ADUs of 13 to 1,484 bytes with the stream rules above.
 ``in_tready`` is 0 in reset, while ``mbist_en`` is 1, from the end of the
 current packet while ``cfg_enable`` is 0, and in the hold cases of
-`Ingress`_.
+`Ingress`_. It follows ``mbist_en`` and ``cfg_enable`` one cycle late.
+After the release of ``core_rst_n``, ``in_tready`` rises at the
+third rising edge of ``core_clk`` (the first with ``test_mode`` at 1, which
+bypasses the partition's reset synchronizer). In the cycle after
+``out_idle`` is 1, ``in_tready`` is 1 unless ``mbist_en`` was 1 or
+``cfg_enable`` was 0 at a packet boundary.
 
 ``out_*`` carries the packets in ESI order, each repair right after the k-th
 source packet of its group. A source packet is its ADU exactly as it came in
 on ``in_*``. A repair is its 186-word symbol. A packet is sent as it arrives
 while ``out_*`` is free (cut-through), and otherwise from the window once it
 is stored. ``out_tvalid`` is 0 in reset and while ``mbist_en`` is 1.
+
+A source packet that finds the partition idle (``out_idle`` at 1) presents
+its first beat in the second cycle after that beat is accepted on ``in_*``.
+No beat is presented earlier than that after its handshake. While
+``out_tready`` stays 1, the beats of a repair after beat 125 follow each
+other at most two cycles apart, whatever the ingress does.
 
 Input user field
 ----------------
@@ -1221,6 +1232,64 @@ once for each packet and does not fall before its ``tlast`` transfers. It is
 was written before its first beat was presented, and it
 rises once its ``tlast`` has been written to the window for any other
 source packet. With no current packet it is 0. ``out_bytes`` is valid while ``out_stored`` is 1.
+``out_idle`` falls in the cycle after a beat is accepted on ``in_*``, and
+rises once every packet accepted and every repair due has had its ``tlast``
+transferred on ``out_*``.
+
+Outputs outside a transfer
+--------------------------
+
+Every output has a defined value in every cycle. The table gives the values
+between transfers. The output queue that it refers to has eight entries,
+used in turn. Every beat passes through it except a source beat that goes
+straight to the output register in the cycle after it is written to the
+window. Such a beat is presented in the second cycle after its handshake on
+``in_*``, or, when it was accepted as a memory test ends, in the cycle after
+the collars release the banks (`Memory-test port`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Value
+   * - ``out_tdata``, ``out_tkeep``, ``out_tlast`` while ``out_tvalid`` is 0
+     - The contents of the queue entry that is used next: the beat that went
+       through the queue eight queue beats before, or 0 while fewer than
+       eight beats have gone through it since the reset. From a reset until
+       the first beat they are therefore 0.
+   * - ``out_tuser`` while ``out_tvalid`` is 0
+     - The value of the last beat presented, bit 1 included. From a reset
+       until the first beat, bits 33:2 are all ones and the other bits 0.
+   * - ``out_stored``
+     - 0 in reset and with no current packet. For a source packet it rises
+       in the cycle after its ``tlast`` beat is written to the window, so no
+       earlier than the second cycle after that beat is accepted on
+       ``in_*``, and it is 1 on the packet's last beat.
+   * - ``out_bytes`` while ``out_stored`` is 0
+     - 0 in reset. In the cycle after the ``tlast`` of a stored packet
+       transfers, that packet's length. Otherwise the length of the ADU
+       being written to the window so far: eight for each word written,
+       plus the bytes that ``tkeep`` enables in the beat waiting at the
+       partition's input. The input samples ``in_tkeep`` in every cycle in
+       which ``in_tready`` is 1 and its first entry is free or being
+       emptied, whatever ``in_tvalid`` is. So while ``out_idle`` is 1,
+       ``out_bytes`` is the number of ones that ``in_tkeep`` had in the last
+       such cycle, two cycles earlier when ``in_tready`` stays 1.
+   * - ``out_idle``
+     - 0 in reset. After the release it rises at the same edge as
+       ``in_tready`` would, whatever ``cfg_enable`` is. It is 0 in the cycle
+       after the first beat of a packet is accepted, and rises in the second
+       cycle after the ``tlast`` of a source packet transfers, or in the
+       cycle after the ``tlast`` of a repair, when nothing else is accepted
+       or due.
+   * - ``mbist_fail``
+     - 0 in reset. A bank's bit rises as `Memory-test port`_ gives after a
+       read that does not match, and stays 1 until ``mbist_fail_clear`` or a
+       reset clears it.
+   * - ``scan_out``
+     - 0 in the RTL, the last flop of each chain once the chains are
+       stitched.
 
 Configuration input
 -------------------
@@ -1235,13 +1304,21 @@ Each bank's collar registers the ``mbist_*`` inputs once on entry. A read
 presented in cycle t through the BIST port is registered by the collar at
 the end of cycle t and sampled by the macro at the end of cycle t + 1, its
 data is on the bank output register in cycle t + 3, and a failure shows on
-``mbist_fail`` by cycle t + 5. The functional port adds the bank's input
-register, so there each step is one cycle later and a failure shows by
+``mbist_fail`` in cycle t + 5. The functional port adds the bank's input
+register, so there each step is one cycle later and a failure shows in
 cycle t + 6. Writes and reads keep their order, so a read may be followed by
 a write to the same address in the next cycle.
 
-The SRAM needs one idle cycle before and after its BIST enable changes. The
-controller keeps ``mbist_valid`` at 0 for at least three cycles before and
-after each change of ``mbist_en`` or ``mbist_port``, which covers the
-collar's register. ``mbist_fail_clear`` clears the flags from the second
-cycle after the pulse.
+The SRAM needs one idle cycle before and after its BIST enable changes.
+When ``mbist_en`` or ``mbist_port`` changes so that the BIST port is
+selected or released (``mbist_en`` at 1 with ``mbist_port`` at 0, or no
+longer so), the collars ignore every command presented in the cycle of the
+change and in the four cycles after it. The controller keeps
+``mbist_valid`` at 0 for at least three cycles before each change of
+``mbist_en`` or ``mbist_port`` and in that cycle and the four after it.
+``mbist_fail_clear`` clears the flags from the second cycle after the pulse.
+
+The collars hold the banks from the cycle after ``mbist_en`` rises. When it
+falls, they release them in the second cycle after the first cycle with
+``mbist_en`` at 0, or in the sixth when ``mbist_port`` was 0. A beat
+accepted before the release waits at the partition's input until then.
