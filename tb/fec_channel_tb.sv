@@ -758,7 +758,7 @@ module fec_channel_tb;
     end
   endtask
 
-  // Sequence helpers, stepping at falling edges
+  // Sequence steps, at falling edges
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
