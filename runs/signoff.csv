@@ -1,6 +1,8 @@
 name,figure,value
 fec_channel,bench_channel_mbps,1500
-fec_channel,bench_first_word_cycles,8
+fec_channel,bench_first_word_cycles,2
+fec_channel,bench_sustained_end_ns,953589
+fec_channel,bench_sustained_start_ns,102589
 fec_channel,cell_area_um2,464394
 fec_channel,core_area_um2,1.94673e+06
 fec_channel,die_area_um2,2.00815e+06
@@ -9,7 +11,7 @@ fec_channel,exceptions,6
 fec_channel,hold_slack_ns,0.060549
 fec_channel,max_delays_ns,58.51
 fec_channel,period_ns,8.51
-fec_channel,power_mw,30.8029
+fec_channel,power_mw,31.7884
 fec_channel,setup_slack_ns,0.997294
 fec_channel,synth_cells,21303
 fec_channel,timed_endpoints,35817
