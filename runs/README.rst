@@ -146,6 +146,24 @@ are ideal. A record of each numbered run is in this folder.
      - 67, cleared
      - 0
      - 898,692
+   * - 12
+     - partition
+     - whole sign-off, own bench, SIGNOFF PASS
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 464,394
+   * - 12
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +1.042
+     - 0
+     - +0.142
+     - 67, cleared
+     - 0
+     - 898,692
 
 RTL freeze
 ==========
