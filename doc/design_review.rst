@@ -192,3 +192,76 @@ One finding of the first review was not taken. It read the locked cell count
 of each level as the synthesis ceiling. The locked value is twice the
 planned size, and the size check allows 1.5 times that, so the plan keeps
 its estimate.
+
+Findings during closure
+=======================
+
+The closure of both levels and the hand-off raised the cases below. Each one
+changed a test, a figure or a view, except C6, which stands as a known limit
+of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The partition was tested only where it stands in the top. Its outputs
+       reach the top's ports only under a valid handshake, so five mutants
+       of the partition changed no top output, and its mutants stood at 25
+       of 30 against a bar of 26.
+     - Medium
+     - The partition has a bench of its own. Lanier-FEC interfaces,
+       section Outputs outside a transfer, gives every output's value in
+       every cycle, and the bench checks it.
+     - Partition sign-off: mutants 26 of 30 and 18 of 20, coverage 99.0% of
+       lines and 99.3% of branches (records 11 and 12).
+   * - C2
+     - The memory-test port's text did not match the RTL. A failure shows
+       in cycle t + 5 (t + 6 through the functional port), not by it, and
+       the collars ignore commands in the cycle of a BIST-port switch and
+       the four after it, where the text allowed commands from the fourth.
+       The top's controller waits longer, so the top never met it.
+     - Low
+     - The specification states the RTL's timing, the settle window and the
+       release of a beat accepted as a test ends.
+     - Partition bench, ``test=mbist``, cycle-exact ``mbist_fail`` and
+       ``in_tready`` checks.
+   * - C3
+     - Power was averaged over the whole workload run, warm-up and drain
+       included, so the virus power and the IR figures read low.
+     - Low
+     - Both workload runs print the sustained window, and sign-off's power
+       reads that window alone.
+     - Sign-off power and IR of both levels, flat IR run (record 12):
+       31.8 mW and 190.9 mW, 1% to 3% above the old figures.
+   * - C4
+     - The top's abstract obstructed every layer over its whole bounding
+       box, notch included, so the MAC could not be routed in the notch
+       from the hand-off LEF.
+     - High
+     - The obstructions are cut to the L after the abstract is written.
+       The step fails when it finds no obstruction over the whole box.
+     - ``make handoff``, the top's LEF.
+   * - C5
+     - Clock buffers midway between TopMetal1 strap pairs, and the strip's
+       rail ends fed from one side, stood up to 2 mV over their
+       surroundings on the flat IR map (nine hot spots).
+     - Medium
+     - Each clock-tree cell is set over a strap pair after the tree is
+       built, the strip gets a VDD strap at its rail ends, and the band a
+       second strap pair along the column.
+     - ``make ir-hotspots`` on the final layout, record 13.
+   * - C6
+     - Each Liberty view is timed on the nominal extraction, while the
+       sign-off and hand-off SPEF of each corner scale its capacitance.
+       The fast view is therefore slightly optimistic for hold at the
+       partition's outputs.
+     - Low
+     - None. The top's hold slack at the fast corner is +0.142 ns in
+       sign-off, and the flat run reads the routed partition itself.
+     - Listed in the integration notes, section Known limits.
