@@ -263,5 +263,7 @@ of the hand-off.
        partition's outputs.
      - Low
      - None. The top's hold slack at the fast corner is +0.142 ns in
-       sign-off, and the flat run reads the routed partition itself.
+       sign-off. The flat timing run reads the partition's own netlist and
+       parasitics, but also at the nominal extraction, so the effect was
+       not measured.
      - Listed in the integration notes, section Known limits.
