@@ -226,7 +226,7 @@ FLAT_PARTITION_DIR ?= $(P)
 FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
-	flat-timing flat-timing-partition flat-ir flat-ir-fails
+	flat-timing flat-timing-partition flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails
 
 checks: scan-check xprop geometry-top flat-timing flat-ir
 
@@ -302,6 +302,27 @@ flat-ir-fails: $(FLAT_TOP_DIR)/6_final.odb $(FLAT_PARTITION_DIR)/6_final.odb
 	  echo "flat ir: a partition share of 0.05% passed"; exit 1; \
 	fi; \
 	grep -E '^flat ir: FAIL, (VDD|VSS) inside the worst partition' $(CHECKS)/flat_ir_fails/flat_ir.log
+
+# Hot spots of each rail on the flat IR map: tiles of the top that stand a margin over the
+# median of the top's tiles around them. It fails while any is left.
+IR_HOTSPOTS = python3 scripts/ir_hotspots.py --def $(FLAT_TOP_DIR)/6_final.def
+
+ir-hotspots: flat-ir
+	$(IR_HOTSPOTS) --dir $(CHECKS)/flat_ir
+
+# Check that a map with an unparsed tile, and a missing map, fail
+HOTSPOT_FAILS := $(CHECKS)/ir_hotspots_fails
+
+ir-hotspots-fails:
+	rm -rf $(HOTSPOT_FAILS) && mkdir -p $(HOTSPOT_FAILS)
+	cp $(CHECKS)/flat_ir/outline.csv $(HOTSPOT_FAILS)/
+	sed '100s/^\([^,]*,[^,]*,[^,]*,\)[^,]*/\1n\/a/' $(CHECKS)/flat_ir/VDD.tiles.csv > $(HOTSPOT_FAILS)/VDD.tiles.csv
+	@for rail in VDD VSS; do \
+	  if $(IR_HOTSPOTS) --dir $(HOTSPOT_FAILS) --rails $$rail > $(HOTSPOT_FAILS)/$$rail.log; then \
+	    echo "ir hotspots: the bad $$rail map passed"; exit 1; \
+	  fi; \
+	  grep -E '^ir hotspots: FAIL, (unparsed line|cannot read)' $(HOTSPOT_FAILS)/$$rail.log || exit 1; \
+	done
 
 # Continuous integration, about 15 minutes on 15 cores
 ci: tools-check model

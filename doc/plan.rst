@@ -444,6 +444,49 @@ repair per two source packets, random payloads and the egress sink at
 taps. It is cleared with added straps and vias and by spreading clock
 buffers, and the IR map is recorded before and after each change.
 
+IR hot spots
+------------
+
+The flat IR run maps each rail in tiles of 20 um, and each tile holds the
+worst drop of the pins in it. A tile of the top, outside the partitions, is
+compared with its surroundings, which is the median drop of the top's tiles
+within 200 um of it along either axis. That window spans about seven
+TopMetal2 pitches and sixteen TopMetal1 pitches, so its median follows the grid's
+smooth rise away from the taps and not a spot of a few tiles.
+
+A hot spot is a group of tiles, joined by sides or corners, whose drop
+stands more than 0.75 mV above their surroundings. The margin comes from the
+budget. The partition's share of 0.5% covers the drop from a grid's
+TopMetal1 straps down to its cells. The excess of a top cell over its
+surroundings is the same kind of drop, along its Metal1 rail from the
+nearest straps, and a tenth of that share is allowed for it, which is 0.05%
+of the supply at the virus power and 0.0625% (0.75 mV) at 1.25 times that
+power. This is also less than a twentieth of the top's share. The margin
+must stand clear of the grid's own texture, the difference between a cell
+beside a strap and one midway between two. On the map of the last whole
+sign-off run that texture is 0.54 mV (VDD) and 0.56 mV (VSS) at the 99.9th
+percentile of the excess, so about one tile in a thousand comes near the
+margin by texture alone.
+
+The map is taken at 1.25 times the power of the sustained virus window.
+Until that window is measured, each level's table from its last whole
+sign-off run stands in for it, and each run record says which tables it
+used. A hot spot is cleared when none of its tiles stands over the margin
+on the map of either rail, and the flat run still passes.
+
+``make ir-hotspots`` runs the flat IR check and lists each hot spot with
+the centre of its worst tile, its region, its drop, its excess and its
+area, and fails while any is left. It also fails on a map that it cannot
+read or parse, which ``make ir-hotspots-fails`` shows. The regions are:
+
+- the strip, west of the partition column
+- a corridor, between the column's west and east edges (the channels and
+  the core margins above and below the column)
+- the column's east side, within 150 um of its east edge
+- the egress corner under the notch, up to 1 mm below the notch's south
+  edge and east of a line 500 um west of its inner corner
+- the band, which is the rest
+
 Test
 ====
 
