@@ -110,6 +110,64 @@ estimate_parasitics -placement
 report_clock_tree 4_cts_tree
 report_partition_clocks 4_cts_tree
 
+# Set each clock buffer over a pair of TopMetal1 straps.
+# Clock buffers are the strongest loads among the top's cells. One midway between two straps
+# draws its current along 12 um of Metal1 rail, and the tree builder packs several into one
+# such span, which raised the static drop at the strip's clock feed by 2 mV. Over a pair, a
+# buffer draws straight from the via stacks of both rails, and the legalizer spreads the
+# buffers that chose the same pair.
+set pair_gap [expr {round(($strap_width + $strap_spacing) * $dbu)}]
+set metal [[[ord::get_db] getTech] findLayer $strap_layer]
+foreach net_name {VDD VSS} {
+  set straps($net_name) {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps($net_name) $box
+      }
+    }
+  }
+}
+set pairs {}
+foreach ground $straps(VSS) {
+  foreach power $straps(VDD) {
+    if {abs([$power xMin] - [$ground xMin]) == $pair_gap &&
+        [$power yMin] < [$ground yMax] && [$power yMax] > [$ground yMin]} {
+      lappend pairs [list [expr {([$power xMin] + [$ground xMin] + round($strap_width * $dbu)) / 2}] \
+        [expr {max([$power yMin], [$ground yMin])}] [expr {min([$power yMax], [$ground yMax])}]]
+    }
+  }
+}
+set pairs [lsort -integer -index 0 $pairs]
+set reach [expr {round($strap_pitch * $dbu)}]
+set moved 0
+set moved_length 0
+set clock_buffers [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  expr {[string match clkbuf_* $name] || [string match strip_feed* $name] || [string match strip_clock* $name] ? $inst : [continue]}
+}]
+foreach inst $clock_buffers {
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach pair $pairs {
+    lassign $pair x low high
+    if {$center_y >= $low && $center_y <= $high && abs($x - $center_x) <= $reach &&
+        ($best eq "" || abs($x - $center_x) < abs($best - $center_x))} {
+      set best $x
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $inst setLocation [expr {[$box xMin] + $best - $center_x}] [$box yMin]
+  incr moved
+  incr moved_length [expr {abs($best - $center_x)}]
+}
+puts [format "clock buffers: %d of %d set over %d strap pairs, %.1f um moved on average" $moved \
+  [llength $clock_buffers] [llength $pairs] [expr {$moved ? double($moved_length) / $moved / $dbu : 0}]]
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
