@@ -487,6 +487,28 @@ read or parse, which ``make ir-hotspots-fails`` shows. The regions are:
   edge and east of a line 500 um west of its inner corner
 - the band, which is the rest
 
+Every hot spot on the map of the last whole sign-off run sat on a clock
+buffer, the strongest load among the top's cells, midway between two
+TopMetal1 straps. The drop there is mostly along the Metal1 rail from the
+nearest via stacks. So the tree's buffers are each set over a pair of
+straps before the tree is legalized, and two places where rails ran far
+from a strap get straps of their own: the east ends of the strip's rails,
+whose last VDD strap stood 20 um short of them, and the band's first
+pitch along the column's east side, where the drivers of the crossing nets
+and the strip's clock feed are packed and which gets a second pair. The
+rest of the band, the egress merge included, keeps its pitch, because each
+strap's via stacks take six tracks of Metal2 and of Metal4 and no hot spot
+is left there.
+
+Taps on the south edge east of the column are allowed but not used. They
+would not shorten the path to the egress corner, which lies about 3 mm north of
+that edge. A south tap reaches it up the TopMetal1 straps, which for each
+rail carry about half the current per um of die of the TopMetal2 straps
+that come from the west taps. In a trial on the routed top, two more taps
+for each rail on the south ring, 3.0 to 3.6 mm from the west edge, lowered
+the corner's tiles by 0.14 to 0.20 mV of about 4.2 mV, while the south of
+the band, which holds no hot spot, fell by 1 mV.
+
 Test
 ====
 

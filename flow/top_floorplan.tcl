@@ -621,4 +621,89 @@ foreach {net_name center} $feeds {
     [expr {$center / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [llength $feed_slots] $cuts]
 }
 
+# Copy a TopMetal1 strap with its via stacks and patches, shifted along x
+proc copy_strap {net_name x_min shift} {
+  global block metal1 dbu
+  set shapes {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMin] < $x_min || [$box getWireShapeType] eq "RING"} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lappend shapes [list $box $via]
+      } else {
+        lappend shapes [list $box [$box getTechLayer]]
+      }
+    }
+  }
+  set strap ""
+  foreach shape $shapes {
+    lassign $shape box layer
+    if {![$box isVia] && $layer eq $metal1 && [$box xMin] == $x_min && [$box getWireShapeType] eq "STRIPE"} {
+      set strap $box
+    }
+  }
+  if {$strap eq ""} {
+    error "no $net_name strap at [expr {$x_min / double($dbu)}] um"
+  }
+  set x_max [$strap xMax]
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  set copies 0
+  foreach shape $shapes {
+    lassign $shape box layer
+    if {[$box xMax] > $x_max} {
+      continue
+    }
+    if {[$box isVia]} {
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $wire $layer [expr {$x + $shift}] $y [$box getWireShapeType]
+    } else {
+      odb::dbSBox_create $wire $layer [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax] \
+        [$box getWireShapeType]
+    }
+    incr copies
+  }
+  return $copies
+}
+
+proc straps_of {net_name} {
+  global metal1
+  lsort -integer -unique [lmap box [net_boxes $net_name $metal1 STRIPE] {$box xMin}]
+}
+
+# Feed the east ends of the strip's VDD rails.
+# The strip is not a whole number of strap pitches wide, and its last VDD strap stood 20 um
+# short of the rail ends, where the strip's clock buffers gather at the mouth of the middle
+# channel. On the flat IR map the rail ends there dropped 1.8 mV more than the strip around
+# them. A copy of that strap, set a strap spacing west of the last VSS strap, feeds them.
+set rail_end [expr {round($strip_east * $dbu)}]
+set last_power [lindex [lmap x [straps_of VDD] {expr {$x < $rail_end ? $x : [continue]}}] end]
+set last_ground [lindex [lmap x [straps_of VSS] {expr {$x < $rail_end ? $x : [continue]}}] end]
+set strap_span [expr {round($strap_width * $dbu)}]
+set spacing [expr {round($strap_spacing * $dbu)}]
+if {$last_ground > $last_power} {
+  set shift [expr {$last_ground - $spacing - $strap_span - $last_power}]
+  puts [format "grid: strip end fed by a VDD strap at %.2f um, %d shapes" [expr {($last_power + $shift) / double($dbu)}] \
+    [copy_strap VDD $last_power $shift]]
+}
+
+# Halve the strap pitch along the column's east side.
+# The drivers of the nets that cross the column and the strip's clock feed are packed into the
+# first strap pitch of the band, and on the flat IR map its Metal1 rails dropped up to 2 mV
+# more than the band around them. A second pair in the middle of that pitch halves their
+# length. Further east the pitch stays, since the via stacks of each strap take six tracks of
+# Metal2 and of Metal4 from the routes that turn out of the channels.
+set band_edge [expr {round($band_west * $dbu)}]
+set first_ground [lindex [lmap x [straps_of VSS] {expr {$x >= $band_edge ? $x : [continue]}}] 0]
+set first_power [lindex [lmap x [straps_of VDD] {expr {$x >= $band_edge ? $x : [continue]}}] 0]
+set shift [expr {round($strap_pitch / 2 * $dbu)}]
+set copies [expr {[copy_strap VSS $first_ground $shift] + [copy_strap VDD $first_power $shift]}]
+puts [format "grid: extra strap pair at %.2f and %.2f um on the column's east side, %d shapes" \
+  [expr {($first_ground + $shift) / double($dbu)}] [expr {($first_power + $shift) / double($dbu)}] $copies]
+
 save_stage 1_floorplan
