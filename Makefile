@@ -42,7 +42,7 @@ export FLOW_PARTITION_VIEWS := $(abspath $(P)/views)
 PARTITION_LEF := $(P)/views/$(PARTITION).lef
 PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 
-.PHONY: all partition top handoff readme-picture ir-maps synth-partition floorplan-partition place-partition \
+.PHONY: all partition top handoff readme-picture ir-maps ir-maps-step synth-partition floorplan-partition place-partition \
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff clean
 
@@ -154,6 +154,19 @@ ir-maps: flat-ir
 	mkdir -p doc/images
 	cp $(CHECKS)/flat_ir/VDD.png doc/images/ir_vdd.png
 	cp $(CHECKS)/flat_ir/VSS.png doc/images/ir_vss.png
+
+# Maps of one step of the IR work on a common scale, redrawn from a flat IR run's tiles
+IR_STEP ?= after
+IR_MAP_RUN ?= $(CHECKS)/flat_ir
+IR_MAP_SCALE_MV ?= 5.25
+
+ir-maps-step:
+	rm -rf $(CHECKS)/ir_maps_$(IR_STEP) && mkdir -p $(CHECKS)/ir_maps_$(IR_STEP)
+	cp $(IR_MAP_RUN)/outline.csv $(IR_MAP_RUN)/VDD.tiles.csv $(IR_MAP_RUN)/VSS.tiles.csv $(CHECKS)/ir_maps_$(IR_STEP)/
+	python3 scripts/flat_ir_map.py --out $(CHECKS)/ir_maps_$(IR_STEP) --supply 1.2 --scale-mv $(IR_MAP_SCALE_MV)
+	mkdir -p doc/images
+	cp $(CHECKS)/ir_maps_$(IR_STEP)/VDD.png doc/images/ir_vdd_$(IR_STEP).png
+	cp $(CHECKS)/ir_maps_$(IR_STEP)/VSS.png doc/images/ir_vss_$(IR_STEP).png
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
