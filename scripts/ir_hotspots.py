@@ -21,7 +21,7 @@ def parse_arguments():
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, default=1.2)
     parser.add_argument("--scale", type=float, default=1.25, help="analysed power over the virus power")
-    parser.add_argument("--partition-share", type=float, default=0.5, help="% of the supply at the virus power")
+    parser.add_argument("--partition-share", type=float, default=0.5, help="percent of the supply at the virus power")
     parser.add_argument("--margin-fraction", type=float, default=0.1, help="of the partition's share")
     parser.add_argument("--window", type=float, default=200.0, help="um each side of a tile")
     parser.add_argument("--side-band", type=float, default=150.0, help="um east of the column")
@@ -50,10 +50,11 @@ def read_rows(path, columns):
     return rows
 
 
-# Take the die outline from the DEF header; an L gives its notch
+# Read the die outline from the DEF header, and the notch of an L
 def read_die(path):
     if not path.is_file():
         raise InputError(f"cannot read {path}")
+    units = None
     with path.open() as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -65,6 +66,8 @@ def read_die(path):
                 raise InputError(f"{path} has no DIEAREA")
         else:
             raise InputError(f"{path} has no DIEAREA")
+    if not units:
+        raise InputError(f"{path} gives no units before its DIEAREA")
     points = [(x / units, y / units) for x, y in points]
     if len(points) == 2:
         return points, None
