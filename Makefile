@@ -42,7 +42,7 @@ export FLOW_PARTITION_VIEWS := $(abspath $(P)/views)
 PARTITION_LEF := $(P)/views/$(PARTITION).lef
 PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 
-.PHONY: all partition top handoff readme-picture ir-maps synth-partition floorplan-partition place-partition \
+.PHONY: all partition top handoff readme-picture ir-maps ir-maps-step synth-partition floorplan-partition place-partition \
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff clean
 
@@ -157,6 +157,19 @@ ir-maps: flat-ir
 	cp $(CHECKS)/flat_ir/VDD.png doc/images/ir_vdd.png
 	cp $(CHECKS)/flat_ir/VSS.png doc/images/ir_vss.png
 
+# Maps of one step of the IR work on a common scale, redrawn from a flat IR run's tiles
+IR_STEP ?= after
+IR_MAP_RUN ?= $(CHECKS)/flat_ir
+IR_MAP_SCALE_MV ?= 5.25
+
+ir-maps-step:
+	rm -rf $(CHECKS)/ir_maps_$(IR_STEP) && mkdir -p $(CHECKS)/ir_maps_$(IR_STEP)
+	cp $(IR_MAP_RUN)/outline.csv $(IR_MAP_RUN)/VDD.tiles.csv $(IR_MAP_RUN)/VSS.tiles.csv $(CHECKS)/ir_maps_$(IR_STEP)/
+	python3 scripts/flat_ir_map.py --out $(CHECKS)/ir_maps_$(IR_STEP) --supply 1.2 --scale-mv $(IR_MAP_SCALE_MV)
+	mkdir -p doc/images
+	cp $(CHECKS)/ir_maps_$(IR_STEP)/VDD.png doc/images/ir_vdd_$(IR_STEP).png
+	cp $(CHECKS)/ir_maps_$(IR_STEP)/VSS.png doc/images/ir_vss_$(IR_STEP).png
+
 # Hand-off of both levels with a manifest.
 # GDS, netlist, LEF and Liberty are copied as the flow wrote them. SPEF of each corner and SDC
 # of each mode are written from the routed layout here, each in a session of its own with one
@@ -257,9 +270,9 @@ FLAT_PARTITION_DIR ?= $(P)
 FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
-	flat-timing flat-timing-partition flat-ir flat-ir-fails
+	flat-timing flat-timing-partition flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails
 
-checks: scan-check xprop geometry-top flat-timing flat-ir bist-tap bist-tap-fault
+checks: scan-check xprop geometry-top flat-timing flat-ir ir-hotspots bist-tap bist-tap-fault
 
 scan-check: scan-check-partition scan-check-top
 
@@ -381,6 +394,27 @@ bist-tap-fault:
 	  defines="STUCK_MEMORY=$$memory STUCK_BIT=$$bit$${pass:+ STUCK_FUNCTIONAL_PASS}"; \
 	  ( $(call bist_tap_run,$$name,$$defines) ) || failed=1; \
 	done; exit $$failed
+
+# Hot spots of each rail on the flat IR map: tiles of the top that stand a margin over the
+# median of the top's tiles around them. It fails while any is left.
+IR_HOTSPOTS = python3 scripts/ir_hotspots.py --def $(FLAT_TOP_DIR)/6_final.def
+
+ir-hotspots: flat-ir
+	$(IR_HOTSPOTS) --dir $(CHECKS)/flat_ir
+
+# Check that a map with an unparsed tile, and a missing map, fail
+HOTSPOT_FAILS := $(CHECKS)/ir_hotspots_fails
+
+ir-hotspots-fails:
+	rm -rf $(HOTSPOT_FAILS) && mkdir -p $(HOTSPOT_FAILS)
+	cp $(CHECKS)/flat_ir/outline.csv $(HOTSPOT_FAILS)/
+	sed '100s/^\([^,]*,[^,]*,[^,]*,\)[^,]*/\1n\/a/' $(CHECKS)/flat_ir/VDD.tiles.csv > $(HOTSPOT_FAILS)/VDD.tiles.csv
+	@for rail in VDD VSS; do \
+	  if $(IR_HOTSPOTS) --dir $(HOTSPOT_FAILS) --rails $$rail > $(HOTSPOT_FAILS)/$$rail.log; then \
+	    echo "ir hotspots: the bad $$rail map passed"; exit 1; \
+	  fi; \
+	  grep -E '^ir hotspots: FAIL, (unparsed line|cannot read)' $(HOTSPOT_FAILS)/$$rail.log || exit 1; \
+	done
 
 # Continuous integration, about 15 minutes on 15 cores
 ci: tools-check model

@@ -445,6 +445,71 @@ repair per two source packets, random payloads and the egress sink at
 taps. It is cleared with added straps and vias and by spreading clock
 buffers, and the IR map is recorded before and after each change.
 
+IR hot spots
+------------
+
+The flat IR run maps each rail in tiles of 20 um, and each tile holds the
+worst drop of the pins in it. A tile of the top, outside the partitions, is
+compared with its surroundings, which is the median drop of the top's tiles
+within 200 um of it along either axis. That window spans about seven
+TopMetal2 pitches and sixteen TopMetal1 pitches, so its median follows the grid's
+smooth rise away from the taps and not a spot of a few tiles.
+
+A hot spot is a group of tiles, joined by sides or corners, whose drop
+stands more than 0.75 mV above their surroundings. The margin comes from the
+budget. The partition's share of 0.5% covers the drop from a grid's
+TopMetal1 straps down to its cells. The excess of a top cell over its
+surroundings is the same kind of drop, along its Metal1 rail from the
+nearest straps, and a tenth of that share is allowed for it, which is 0.05%
+of the supply at the virus power and 0.0625% (0.75 mV) at 1.25 times that
+power. This is also less than a twentieth of the top's share. The margin
+must stand clear of the grid's own texture, the difference between a cell
+beside a strap and one midway between two. On the map of the last whole
+sign-off run that texture is 0.54 mV (VDD) and 0.56 mV (VSS) at the 99.9th
+percentile of the excess, so about one tile in a thousand comes near the
+margin by texture alone.
+
+The map is taken at 1.25 times the power of the sustained virus window.
+Until that window is measured, each level's table from its last whole
+sign-off run stands in for it, and each run record says which tables it
+used. A hot spot is cleared when none of its tiles stands over the margin
+on the map of either rail, and the flat run still passes.
+
+``make ir-hotspots`` runs the flat IR check and lists each hot spot with
+the centre of its worst tile, its region, its drop, its excess and its
+area, and fails while any is left. It also fails on a map that it cannot
+read or parse, which ``make ir-hotspots-fails`` shows. The regions are:
+
+- the strip, west of the partition column
+- a corridor, between the column's west and east edges (the channels and
+  the core margins above and below the column)
+- the column's east side, within 150 um of its east edge
+- the egress corner under the notch, up to 1 mm below the notch's south
+  edge and east of a line 500 um west of its inner corner
+- the band, which is the rest
+
+Every hot spot on the map of the last whole sign-off run sat on a clock
+buffer, the strongest load among the top's cells, midway between two
+TopMetal1 straps. The drop there is mostly along the Metal1 rail from the
+nearest via stacks. So the tree's buffers are each set over a pair of
+straps before the tree is legalized, and two places where rails ran far
+from a strap get straps of their own: the east ends of the strip's rails,
+whose last VDD strap stood 20 um short of them, and the band's first
+pitch along the column's east side, where the drivers of the crossing nets
+and the strip's clock feed are packed and which gets a second pair. The
+rest of the band, the egress merge included, keeps its pitch, because each
+strap's via stacks take six tracks of Metal2 and of Metal4 and no hot spot
+is left there.
+
+Taps on the south edge east of the column are allowed but not used. They
+would not shorten the path to the egress corner, which lies about 3 mm north of
+that edge. A south tap reaches it up the TopMetal1 straps, which for each
+rail carry about half the current per um of die of the TopMetal2 straps
+that come from the west taps. In a trial on the routed top, two more taps
+for each rail on the south ring, 3.0 to 3.6 mm from the west edge, lowered
+the corner's tiles by 0.14 to 0.20 mV of about 4.2 mV, while the south of
+the band, which holds no hot spot, fell by 1 mV.
+
 Test
 ====
 
