@@ -143,13 +143,17 @@ $(T)/views/$(TOP).lef: $(T)/6_final.def $(call src,flow/views.tcl flow/abstract_
 $(T)/final.png: $(T)/6_final.def $(call src,flow/image.tcl)
 	$(call picture,$(T)/6_final.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
 
-# The README's picture of the routed top, committed with this rule as its generator
-readme-picture: $(T)/6_final.def
-	IMAGE_WIDTH=480 $(call picture,$(T)/6_final.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$(T)/readme.png)
-	mkdir -p doc/images
-	cp $(T)/readme.png doc/images/lanier_fec.png
-	IMAGE_WIDTH=480 $(call picture,$(P)/6_final.def,$(call sram_lef,$(BANK)),$(P)/readme.png)
-	cp $(P)/readme.png doc/images/fec_channel.png
+# The README's pictures of the routed top and partition, committed with this rule as their generator
+# The rule draws the DEFs on hand and does not depend on them, so that it never rebuilds a layout.
+# A missing DEF stops the rule at read_def.
+PICTURES := $(BUILD)/pictures
+
+readme-picture:
+	mkdir -p $(PICTURES) doc/images
+	IMAGE_STYLE=readme IMAGE_WIDTH=480 $(call picture,$(T)/6_final.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$(PICTURES)/lanier_fec.png)
+	cp $(PICTURES)/lanier_fec.png doc/images/lanier_fec.png
+	IMAGE_STYLE=readme IMAGE_WIDTH=480 $(call picture,$(P)/6_final.def,$(call sram_lef,$(BANK)),$(PICTURES)/fec_channel.png)
+	cp $(PICTURES)/fec_channel.png doc/images/fec_channel.png
 
 # IR maps of both rails from the last flat IR run, for the documents
 ir-maps: flat-ir
