@@ -621,8 +621,9 @@ foreach {net_name center} $feeds {
     [expr {$center / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [llength $feed_slots] $cuts]
 }
 
-# Copy a TopMetal1 strap with its via stacks and patches, shifted along x
-proc copy_strap {net_name x_min shift} {
+# Copy a TopMetal1 strap with its via stacks and patches, shifted along x, over the whole
+# height or between two heights
+proc copy_strap {net_name x_min shift {y_low ""} {y_high ""}} {
   global block metal1 dbu
   set shapes {}
   foreach wire [[$block findNet $net_name] getSWires] {
@@ -654,6 +655,10 @@ proc copy_strap {net_name x_min shift} {
   set x_max [$strap xMax]
   set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set copies 0
+  if {$y_low eq ""} {
+    set y_low [$strap yMin]
+    set y_high [$strap yMax]
+  }
   foreach shape $shapes {
     lassign $shape box layer
     if {[$box xMax] > $x_max} {
@@ -661,9 +666,17 @@ proc copy_strap {net_name x_min shift} {
     }
     if {[$box isVia]} {
       lassign [$box getViaXY] x y
+      if {$y < $y_low || $y > $y_high} {
+        continue
+      }
       odb::dbSBox_create $wire $layer [expr {$x + $shift}] $y [$box getWireShapeType]
     } else {
-      odb::dbSBox_create $wire $layer [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax] \
+      set bottom [expr {max([$box yMin], $y_low)}]
+      set top [expr {min([$box yMax], $y_high)}]
+      if {$top <= $bottom} {
+        continue
+      }
+      odb::dbSBox_create $wire $layer [expr {[$box xMin] + $shift}] $bottom [expr {[$box xMax] + $shift}] $top \
         [$box getWireShapeType]
     }
     incr copies
@@ -691,6 +704,41 @@ if {$last_ground > $last_power} {
   puts [format "grid: strip end fed by a VDD strap at %.2f um, %d shapes" [expr {($last_power + $shift) / double($dbu)}] \
     [copy_strap VDD $last_power $shift]]
 }
+
+# Halve the VSS strap pitch of the strip around its clock feed.
+# The strip clock's root and first levels sit in the strip at the west mouth of the middle
+# channel. With the sustained virus power, its sixteen-fold inverters that the legalizer kept
+# off a strap pair stood 0.8 to 1 mV over their surroundings on VSS, midway between VSS straps
+# 25.2 um apart. A VSS strap in the middle of each gap, within 200 um of the channel, halves
+# those rails. VDD is fed there from both the pairs and the strap at the rail ends.
+set channel_low [[[$block findInst [lindex $partitions 2]] getBBox] yMax]
+set channel_high [[[$block findInst [lindex $partitions 1]] getBBox] yMin]
+set feed_reach [expr {round(200.0 * $dbu)}]
+set feed_low [expr {($channel_low + $channel_high) / 2 - $feed_reach}]
+set feed_high [expr {($channel_low + $channel_high) / 2 + $feed_reach}]
+set shift [expr {round($strap_pitch / 2 * $dbu)}]
+set power_straps [straps_of VDD]
+set copies 0
+set added 0
+foreach x [straps_of VSS] {
+  set west [expr {$x + $shift}]
+  set east [expr {$west + $strap_span}]
+  if {$east > $rail_end} {
+    continue
+  }
+  set clear 1
+  foreach power $power_straps {
+    if {$power < $east + $spacing && $power + $strap_span > $west - $spacing} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    incr copies [copy_strap VSS $x $shift $feed_low $feed_high]
+    incr added
+  }
+}
+puts [format "grid: %d VSS straps in the strip from %.1f to %.1f um, %d shapes" $added \
+  [expr {$feed_low / double($dbu)}] [expr {$feed_high / double($dbu)}] $copies]
 
 # Halve the strap pitch along the column's east side.
 # The drivers of the nets that cross the column and the strip's clock feed are packed into the
