@@ -177,6 +177,32 @@ channels of 30.00 um with no cell, five taps of each rail on the west edge,
 no TM2.bR spacing under 5 um, no TopMetal2 within 5 um of the notch), and
 so did the floorplan check.
 
+Newer power tables
+------------------
+
+A later sign-off run of the main line wrote a new top table (63.53 mW, every
+name matching the layout after step 2), and the partition had a newer table
+of 31.79 mW. Neither is known to be the sustained virus window's. With
+both, at 1.25 times, the flat run still passed, but the margin was crossed
+again in two places:
+
+====================================  ==============  ==============
+Newer tables, 1.25 x power            Before          Step 2
+====================================  ==============  ==============
+Worst drop, VDD                       0.412%          0.379%
+Worst drop, VSS                       0.407%          0.374%
+Hot spots, VDD / VSS                  4 / 3           0 / 2
+====================================  ==============  ==============
+
+Both are VSS spots in the strip. At (230, 2530) um ``clkbuf_5_0_0_pclk``
+(inv_16) stands 0.96 mV over its surroundings, because the pair at the
+strip's east end is too close to the rail end for a buffer of 9 um to be
+centred on it, so the legalizer set it 7 um west. At (190, 2450) um
+``clkbuf_20_12_0_strip_clock`` (inv_16) stands 0.76 mV over, legalized
+between the framers' flops off its pair. They are left open. Choosing, for
+each buffer, a pair whose span fits in the row, and checking the distance
+after legalization, would be the next step.
+
 Not run
 -------
 
