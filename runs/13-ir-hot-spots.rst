@@ -212,4 +212,11 @@ not change and was not run again.
 
 The first DRC run of step 2 was stopped by the system (klayout exited with
 -9 in the front-end deck, at 7.2 GB) while a whole sign-off of the main
-line ran beside it. Its other two items passed. It was run again alone.
+line ran beside it. Its other two items passed. The second run, started
+alone, was also stopped by the system when another whole sign-off of the
+main line started beside it (front-end deck at 15.6 GB), and gave no
+verdict. Its well deck finished with no marker. Its back-end deck, stopped
+during its angle rules, had written 16,384 metal1_pin_Offgrid markers at a
+1 nm offset, the first ones inside ``u_channel3`` (1823.601, 4865.04 um),
+which this run did not change. So DRC of the layout after is not judged,
+and needs a run with the machine to itself.
