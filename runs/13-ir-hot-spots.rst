@@ -182,7 +182,7 @@ Newer power tables
 
 A later sign-off run of the main line wrote a new top table (63.53 mW, every
 name matching the layout after step 2), and the partition had a newer table
-of 31.79 mW. Neither is known to be the sustained virus window's. With
+of 31.79 mW. Both are the sustained virus window's (record 12). With
 both, at 1.25 times, the flat run still passed, but the margin was crossed
 again in two places:
 
@@ -203,6 +203,39 @@ between the framers' flops off its pair. They are left open. Choosing, for
 each buffer, a pair whose span fits in the row, and checking the distance
 after legalization, would be the next step.
 
+Step 3, VSS straps around the strip's clock feed
+-------------------------------------------------
+
+The two spots that the sustained-window tables showed lie on sixteen-fold
+inverters of the strip clock's first levels, midway between VSS straps
+25.2 um apart, which the legalizer kept off a strap pair. VDD has the strap
+at the rail ends there, VSS had none. The floorplan now copies each of the
+strip's VSS straps half a pitch east, with its via stacks, between 200 um
+south and 200 um north of the middle channel (seven straps, 2,282 shapes,
+commit 53dc1a8). The rest of the strip keeps its pitch, since the framers'
+routing there crosses the straps' via stacks.
+
+``make top`` and ``make ir-hotspots`` on that layout, with the
+sustained-window tables of the whole sign-off run on step 2:
+
+====================================  ==============  ==============
+Sustained-window tables, 1.25 x       Step 2          Step 3
+====================================  ==============  ==============
+Worst drop, VDD                       0.379%          0.367%
+Worst drop, VSS                       0.374%          0.355%
+Top at partition straps, VDD / VSS    0.272 / 0.248%  0.273 / 0.248%
+Hot spots, VDD / VSS                  0 / 2           0 / 0
+Flow final setup / hold (ns)          +1.014 / +0.258 +1.141 / +0.254
+Standard cell area (um2)              896,270         892,817
+====================================  ==============  ==============
+
+The step 2 column is the flat run on the step 2 layout with the tables of
+that layout's own whole sign-off run, in the main line's build. The step 3
+column uses the same tables, since step 3 was not yet signed off, so cells
+that the new run renamed or added count with no power there. The worst spot of both rails is now in
+the egress corner under the notch, beside the FIFO's write register. The
+whole sign-off of this layout is the release run (record 15).
+
 Not run
 -------
 
@@ -218,5 +251,6 @@ main line started beside it (front-end deck at 15.6 GB), and gave no
 verdict. Its well deck finished with no marker. Its back-end deck, stopped
 during its angle rules, had written 16,384 metal1_pin_Offgrid markers at a
 1 nm offset, the first ones inside ``u_channel3`` (1823.601, 4865.04 um),
-which this run did not change. So DRC of the layout after is not judged,
-and needs a run with the machine to itself.
+which this run did not change. So DRC of the layout after is not judged
+here. The main line's whole sign-off run of the same layout (record 12's
+table, second top row) passed its drc check, 3 of 3 items.
