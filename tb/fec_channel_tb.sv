@@ -617,7 +617,10 @@ module fec_channel_tb;
           if (stored_cycle < 0 || cycle < stored_cycle + 2) fail($sformatf("out_stored for ESI %0d before its tlast was written", source.esi));
           if (out_bytes !== 11'(source.length())) fail($sformatf("out_bytes %0d for ESI %0d of %0d bytes", out_bytes, source.esi, source.length()));
           stored_seen = 1'b1;
-          if (egress.size() > 0 && !egress[$].complete) egress[$].stored = 1'b1;
+          // Test the queue apart from its tail, since the simulator may read both terms
+          if (egress.size() > 0) begin
+            if (!egress[$].complete) egress[$].stored = 1'b1;
+          end
         end else begin
           if (stored_seen) fail($sformatf("out_stored fell inside ESI %0d", source.esi));
           if (out_tvalid === 1'b1 && out_tlast === 1'b1) fail($sformatf("out_stored low on the last beat of ESI %0d", source.esi));
