@@ -12,9 +12,10 @@ and protocols are specified in Lanier-FEC interfaces, and the reasons for the
 floorplan and the budgets are in the Lanier-FEC plan.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-the layout is the one of commit 09d53a7, whose whole sign-off and project
-checks are run record 10 (Whole sign-off of both levels). The figures will
-change with a new layout, so each sits in a table of its own.
+the layout is the one of commit 96e839c, whose layout inputs last changed in
+commit 53dc1a8. Its sign-off of both levels and the project's own checks are
+the release run (record 15). The figures will change with a new layout, so
+each sits in a table of its own.
 
 Hand-off
 ========
@@ -81,14 +82,15 @@ partition is timed by its Liberty view.
      - +2.917 / +0.127
      - +3.654 / +0.045
    * - ``lanier_fec``
-     - +0.856 / +0.399
-     - +2.483 / +0.224
-     - +3.355 / +0.129
+     - +0.959 / +0.604
+     - +2.627 / +0.302
+     - +3.477 / +0.239
 
-These come from ``make handoff`` at commit 6ed3659 (logs in
-``build/handoff/work``). Sign-off, which times both levels flat, read
-+1.042 ns of setup at slow and +0.142 ns of hold at fast for the top, and
-+0.997 ns and +0.061 ns for the partition (record 10).
+These come from ``make handoff`` in the release run (record 15), with the
+logs in ``build/handoff/work``, and its ``MANIFEST`` names commit 53dc1a8
+for every file. Sign-off, which times both levels flat, read +1.085 ns of
+setup at slow and +0.141 ns of hold at fast for the top, and +0.997 ns and
++0.061 ns for the partition (record 15).
 
 Outline and placement
 =====================
@@ -140,7 +142,7 @@ The core keeps a margin of 45.6 um along the east and west edges and
 the north and east edges and the notch the top's power grid ends at the edge
 of the core, so no supply metal comes closer to the notch than the margin.
 The project's geometry check found no TopMetal2 within 5 um of the notch
-(record 10).
+(record 15).
 
 .. list-table::
    :header-rows: 1
@@ -268,42 +270,43 @@ included.
      - 8.51 ns
      - 50 ns
      - slow
-     - 3.204
-     - 0.373
-     - 2.901
+     - 3.192
+     - 0.371
+     - 2.883
    * - ``core_clk``
      - 8.51 ns
      - 50 ns
      - fast
-     - 1.549
-     - 0.281
-     - 1.294
+     - 1.552
+     - 0.283
+     - 1.295
    * - ``pclk``
      - 20 ns
      - 50 ns
      - slow / fast
-     - 1.368 / 0.655
-     - 0.177 / 0.084
+     - 1.341 / 0.653
+     - 0.170 / 0.080
      -
    * - ``tck``
      - 100 ns
      - 100 ns
      - slow / fast
-     - 1.264 / 0.587
-     - 0.131 / 0.061
+     - 1.239 / 0.581
+     - 0.139 / 0.066
      -
 
 The ``core_clk`` figures are measured flat over the top and the four
 partitions, 21,185 clock pins with the 48 SRAM clock pins, by
-``make flat-timing`` (record 10, reports in ``build/checks/flat/lanier_fec``),
-and the mean is computed from the same report. The specification asks for an
-insertion of 5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and ``tck`` figures come from the top's own
-finish report (``build/lanier_fec/reports/6_final.clock.rpt``, ``make top``),
-which times the nominal extraction.
+``make flat-timing`` in the release run (record 15, reports in
+``build/checks/flat/lanier_fec``), and the mean is computed from the same
+report. The specification asks for an insertion of 5.1 ns at most and a skew
+of 0.7 ns at most. The ``pclk`` and ``tck`` figures come from the top's own
+finish report in the same run (``build/lanier_fec/reports/6_final.clock.rpt``,
+``make top``), which times the nominal extraction.
 
 Balance the MAC's ``core_clk`` tree to the mean, so that the registers on
-the egress stream see the clock 2.90 ns after the block's ``core_clk`` pin at
-the slow corner and 1.29 ns after it at the fast one. The egress port budgets
+the egress stream see the clock 2.88 ns after the block's ``core_clk`` pin at
+the slow corner and 1.30 ns after it at the fast one. The egress port budgets
 count from that mean, so any difference between the two trees comes off the
 3.0 ns budget on one side and off hold on the other. Do the same for the
 mappers on the ingress ports.
@@ -317,9 +320,9 @@ and from the pin to the capturing edge for an output. Every port has a
 minimum delay of 0 ns, so an input must stay stable until the clock edge,
 and an output may change from the edge on, which leaves hold on your side to
 your own clock and wire delays. The budgets apply at every corner. In the hand-off SDC each one is written with
-a reference pin: ``g_channel[2].u_egress_framer.word_data[107]`` for
-``core_clk``, ``u_apb_regs.reg_dt[3]`` for ``pclk`` and
-``u_jtag_tap.dr_shift[26]`` for ``tck``.
+a reference pin: ``g_channel[1].u_egress_framer.word_data[8]`` for
+``core_clk``, ``u_cfg_sync.hold_stall_limit[46]`` for ``pclk`` and
+``u_jtag_tap.u_status_sync.q[8]`` for ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -428,13 +431,13 @@ sources.
      - 763.80, 1,761.72, 2,759.64, 3,757.56, 4,755.48
 
 The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
-1.25 times the power of the virus workload. The block draws 186.3 mW at the
-virus (sign-off power, record 10, each partition counted with its own run's
-30.8 mW), so at 1.25 times that each rail carries about 194 mA through the
-taps. The flat IR run over both levels (``make flat-ir``, record 10) fed the
-grid at the taps alone and found the drops below. What is left of the 2% is
-yours for the chip grid between the supply and the taps, which also feeds
-the MAC.
+1.25 times the power of the virus workload. The block draws 191.0 mW over the
+sustained virus window (sign-off power of the release run, record 15, each
+partition counted with its own run's 31.79 mW), so at 1.25 times that each
+rail carries about 199 mA through the taps. The flat IR run over both levels
+(``make flat-ir``, record 15) fed the grid at the taps alone and found the
+drops below. What is left of the 2% is yours for the chip grid between the
+supply and the taps, which also feeds the MAC.
 
 .. list-table::
    :header-rows: 1
@@ -445,19 +448,24 @@ the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.436% (5.23 mV)
+     - 0.371% (4.45 mV)
      - 2% (24 mV)
-     - 1.564% (18.77 mV)
+     - 1.629% (19.55 mV)
    * - ``VSS``
-     - 0.400% (4.80 mV)
+     - 0.358% (4.30 mV)
      - 2% (24 mV)
-     - 1.600% (19.20 mV)
+     - 1.642% (19.70 mV)
 
-The worst drop lies at the clock feed of the strip on the column's east side,
-about 1.9 mm from the west edge. The block's planned shares, 0.625% inside
-each partition and 1.375% in the top at 1.25 times the virus, add up to the
-whole 2%, but the drops measured there (0.137% and 0.269% on ``VDD``) leave
-most of it free.
+The worst drop of both rails lies in the egress corner under the notch, at
+a ``core_clk`` buffer and the FIFO's write register beside it, about 2.4 mm
+from the west edge. The grid carries extra straps beside the top's strongest
+clock buffers: a ``VDD`` strap at the rail ends of the strip, ``VSS`` straps
+around the strip's clock feed and a second strap pair along the column's
+east side. The hot-spot check of the same run found no tile more than
+0.75 mV over its surroundings on either rail. The block's planned shares,
+0.625% inside each partition and 1.375% in the top at 1.25 times the virus,
+add up to the whole 2%, but the drops measured there (0.141% and 0.273% on
+``VDD``) leave most of it free.
 
 Test
 ====
@@ -532,7 +540,7 @@ Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Hold
 every SRAM disabled and bypasses the reset synchronizers. Shift with
 ``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,642 cycles
 to load the longest chain. The scan shift check on the final netlists
-(``make scan-check CHECK_STAGE=6_final``, record 10) shifted a marker through
+(``make scan-check CHECK_STAGE=6_final``, record 15) shifted a marker through
 all nine top chains and the four partition chains at these lengths.
 
 Memory BIST
@@ -596,6 +604,5 @@ Known limits
 * The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
   not provided, and ``tdo`` is driven low outside the shift states. Give it
   a tri-state pad if the board chains several devices.
-* The block is not signed off. The partition's sign-off run is open on its
-  mutants (25 of 30 caught against a bar of 26), and the top's run is open
-  only on its check of the partition's run.
+* Sign-off of both levels with the release bars is recorded in the release
+  run (record 15). The project's overview gives its result.
