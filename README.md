@@ -10,75 +10,86 @@ is hardened once and placed four times under the top level (`lanier_fec`), which
 framing, the egress FIFO and merge, the APB registers, an IEEE 1149.1 TAP and the memory
 BIST of all 20 SRAMs.
 
-![Routed top level: four partitions in a column on the west edge, the L around the MAC's notch](doc/images/lanier_fec.png)
+![Routed top level: the four partitions in magenta, the FIFO SRAMs in cyan, standard cells in grey, signal pins as green (Metal3) and red (Metal2) arrows; grid and wiring hidden](doc/images/lanier_fec.png)
 
-**Status: not signed off.** Both levels are routed to GDS from one `make`. The top's whole
-sign-off run ends SIGNOFF OPEN with every check passed but `levels`, which waits for a
-passing run of the partition, and the partition's run is held back by its mutants (25 of 30
-caught, bar 26). The RTL is frozen at commit db97099 (see `runs/`).
+The picture is the routed top of the release run, drawn by `make readme-picture`: the four
+partitions (magenta) in a column on the west edge, the four egress FIFO SRAMs (cyan) under the
+notch that holds the MAC, the standard-cell regions (grey dots, fill hidden) in the strip, the
+band and the egress corner, and the signal pins on the edges. The partition's own picture is
+`doc/images/fec_channel.png` (its four banks in cyan).
 
-![Routed partition: four 512x64 banks in the corners, the logic between them](doc/images/fec_channel.png)
+**Status: release 1.0, commit 96e839c.** Both levels are signed off: in one `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit 96e839c, the partition and the top each ended SIGNOFF PASS under
+the release bars, and every one of the project's own checks passed (record 15). Later commits
+change only documents and records. The RTL is frozen at commit db97099 (see `runs/`).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of record 10 in `runs/`: the partition's run
-(`build/signoff/fec_channel`) on the layout of commit 37136fc with the bench of commit
-65af87a, the top's run (`build/signoff/lanier_fec`) on commit 09d53a7, and the project's own
-checks on the layout of commit 09d53a7. Those marked *SRAM* rest on the kit's SRAM Liberty
-views.
+Figures come from the release run (record 15): `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit 96e839c, which rebuilt both levels, ran the sign-off command with the
+release bars on each and then the project's own checks. Those marked *SRAM* rest on the kit's
+SRAM Liberty views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +1.042 ns | sign-off slack (*SRAM*) |
-| Hold, fast corner | >= 0 | +0.061 ns | +0.142 ns | sign-off slack |
-| Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.20 ns | sign-off clocks (partition), own flat timing (top) |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +1.085 ns | sign-off slack (*SRAM*) |
+| Hold, fast corner | >= 0 | +0.061 ns | +0.141 ns | sign-off slack |
+| Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.19 ns | sign-off clocks (partition), own flat timing (top) |
 | Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.37 ns | sign-off clocks (partition), own flat timing (top) |
 | Utilization, by the plan's definition | 52% / 54% | 51.9% floorplan, 54.7% routed | 54.0% floorplan | floorplan check, sign-off placement |
+| Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Channels between partitions | <= 30 um | | 30.00 um | own geometry check |
-| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | 0.137% / 0.111% inside (share 0.625%) | 0.436% / 0.400% worst (top share 1.375%) | own flat IR run (VDD / VSS) |
-| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.030% | 0.166% | sign-off ir |
-| Power at the virus | | 30.8 mW | 186.3 mW with four partitions | sign-off power |
-| Accepted rate per channel at the virus | >= 1,485 Mb/s | | 1,500 Mb/s | bench, test=workload |
-| First egress beat after first ingress handshake | <= 12 cycles | | 8 cycles | bench, test=latency |
+| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | 0.141% / 0.111% inside (share 0.625%) | 0.371% / 0.358% worst (top share 1.375%) | own flat IR run (VDD / VSS) |
+| IR hot spots on the flat map | none | | 0 on VDD, 0 on VSS | own hot-spot listing (`make ir-hotspots`) |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.031% | 0.169% | sign-off ir |
+| Power over the sustained virus window | | 31.8 mW | 191.0 mW with four partitions | sign-off power |
+| Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
+| First egress beat after first ingress handshake | <= 12 cycles | 2 cycles | 8 cycles | bench, test=latency |
 | Synthesized cells (ceiling 1.5 x locked) | 52,500 / 36,000 | 21,303 | 32,417 | sign-off size |
 | Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
-| Mutants caught | >= 85% | 83.3% (open) | 86.7% | sign-off mutants |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 16 | sign-off mutants |
 | DRC, LVS, antenna | clean | pass | pass | sign-off drc, lvs, antenna |
 | Setup and hold, flat over both levels | >= 0 | | +0.992 ns / +0.074 ns | own flat timing, worst mode and corner |
+| Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
-The IR maps of both rails from the flat run are in `doc/images/ir_vdd.png` and
-`doc/images/ir_vss.png`.
+The IR maps of both rails from the flat run are `doc/images/ir_vdd.png` and
+`doc/images/ir_vss.png`. The maps before and after the hot-spot changes are beside them
+(record 13).
 
 ## Closed and open
 
-Closed: the specification and reference model, the full RTL of both levels, a self-checking
-bench whose eleven runs pass on the RTL and on both netlists from every start, constraints for
-the `func`, `shift` and `mbist` modes, the flow of both levels to merged GDS and hand-off
-views, and every sign-off check of both levels but the two below. The project's own checks
-pass on the final layout: scan shift through all nine top chains and the four partition
-chains, the four-state reset check, the floorplan and geometry checks, flat timing over both
-levels in every mode and corner, and the flat IR run.
+Closed: the specification and reference model, the full RTL of both levels, a
+self-checking bench of each level (the top's eleven runs and the partition's twelve pass on the
+RTL and on both netlists from every start), constraints for the `func`, `shift` and `mbist`
+modes, the flow of both levels to merged GDS, the hand-off views with their manifest, the IR
+hot spots (none left on the flat map of either rail, record 13), the memory BIST through the
+TAP on the final netlists with a stuck-bit run that names its SRAM (record 14), and every
+sign-off check of both levels. `signoff/pending` is empty.
 
-`make signoff` in a clean clone of commit 7f77c59 rebuilt both levels and ran the command and
-the project's checks in 65 minutes: the partition ended SIGNOFF OPEN (28 checks passed, mutants
-open), the top SIGNOFF OPEN (30 passed, levels open), with every recorded figure within its
-2% of `runs/signoff.csv`, and every own check passed with the figures above.
+Open, and known limits that no check covers:
 
-Open (each with its figure in `signoff/pending`):
-
-- Partition mutants, 25 of 30 caught against a bar of 26. The five survivors change no
-  output of the top in any run: two registers without reset that are read only under a valid
-  flag, two mutants that make bank 3 read while idle, and a clock gate whose test pin is
-  inverted, which only keeps its clock running.
-- The top's `levels` check, which needs a passing run of the partition.
+- Survivors within the bars. The partition's bench leaves 4 of 30 mutants in the `all` draw
+  and 2 of 20 in `control`. No output at the partition's ports changes under any of them in
+  the twelve runs: a bank read register without reset that every reader takes three cycles
+  after its own read, two mutants that make bank 3 read while idle, bank 3's clock gate with
+  its test pin inverted, and two conditions that no input reaches (record 11).
+- Each Liberty view is timed on the nominal extraction, and the flat timing run also reads
+  the nominal parasitics, so the fast corner's hold at the partition's outputs is slightly
+  optimistic by an amount that was not measured. The hand-off SPEF of the slow and fast
+  corners scales the kit's nominal rules (Lanier-FEC integration, Known limits).
+- The top's DRC runs the kit's main rules only (`[decks] extra_rules = false`), as the
+  sign-off command does at a release of this size.
+- IR drop is static, with ideal sources at the taps. The GDS holds no density fill.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make` | Synthesis, layout and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels, in about three minutes |
-| `make ci` | The test command: bench with coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (914 s in a clean clone of commit 7f77c59) |
-| `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks (scan shift, four-state, geometry, flat timing, flat IR) |
+| `make` | Synthesis, layout and hand-off of both levels, in about ten minutes on 8 threads |
+| `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (773 s in a clean clone of commit 4bde226, with an empty home folder) |
+| `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks (`make checks`: scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | GDS, LEF, Liberty of each corner, final netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff/`, with a manifest naming each file's run and commit |
+| `make readme-picture`, `make ir-maps` | The README's layout pictures and the IR maps in `doc/images/`, from the built layout |
 | `make model` | The Python reference model's self-test |
 
 The project needs the machine's `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`,
