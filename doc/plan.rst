@@ -469,10 +469,9 @@ sign-off run that texture is 0.54 mV (VDD) and 0.56 mV (VSS) at the 99.9th
 percentile of the excess, so about one tile in a thousand comes near the
 margin by texture alone.
 
-The map is taken at 1.25 times the power of the sustained virus window.
-Until that window is measured, each level's table from its last whole
-sign-off run stands in for it, and each run record says which tables it
-used. A hot spot is cleared when none of its tiles stands over the margin
+The map is taken at 1.25 times the power of the sustained virus window,
+from each level's table of its last whole sign-off run. Each run record says
+which tables it used. A hot spot is cleared when none of its tiles stands over the margin
 on the map of either rail, and the flat run still passes.
 
 ``make ir-hotspots`` runs the flat IR check and lists each hot spot with
@@ -499,7 +498,10 @@ pitch along the column's east side, where the drivers of the crossing nets
 and the strip's clock feed are packed and which gets a second pair. The
 rest of the band, the egress merge included, keeps its pitch, because each
 strap's via stacks take six tracks of Metal2 and of Metal4 and no hot spot
-is left there.
+is left there. With the sustained-window power, the strip clock's first
+levels, whose large inverters the legalizer keeps off a pair, stood over
+the margin on VSS, so within 200 um of the middle channel each VSS gap of
+the strip gets a strap in its middle.
 
 Taps on the south edge east of the column are allowed but not used. They
 would not shorten the path to the egress corner, which lies about 3 mm north of
