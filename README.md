@@ -69,10 +69,12 @@ sign-off check of both levels. `signoff/pending` is empty.
 Open, and known limits that no check covers:
 
 - Survivors within the bars. The partition's bench leaves 4 of 30 mutants in the `all` draw
-  and 2 of 20 in `control`. No output at the partition's ports changes under any of them in
-  the twelve runs: a bank read register without reset that every reader takes three cycles
-  after its own read, two mutants that make bank 3 read while idle, bank 3's clock gate with
-  its test pin inverted, and two conditions that no input reaches (record 11).
+  and 2 of 20 in `control`, the top's bench 4 of 30 and 4 of 20. The partition's four `all`
+  survivors changed no output at its ports in any of the twelve runs, compared cycle by cycle
+  in a scratch build: a bank read register without reset that every reader takes three cycles
+  after its own read, two mutants that make bank 3 read while idle, and bank 3's clock gate
+  with its test pin inverted. Its two `control` survivors sit in conditions that no input
+  reaches, by reading of the RTL (record 11).
 - Each Liberty view is timed on the nominal extraction, and the flat timing run also reads
   the nominal parasitics, so the fast corner's hold at the partition's outputs is slightly
   optimistic by an amount that was not measured. The hand-off SPEF of the slow and fast
