@@ -117,5 +117,6 @@ commit 53dc1a8, the last change of the layout's inputs, for every one::
     lanier_fec_func.sdc       ee4cf966...b152  scripts/handoff_sdc.tcl, build/handoff/work/lanier_fec_func.sdc.log
 
 The continuous integration command (``.ci/run``) passed in a clean clone of
-commit 4bde226 with an empty home folder, in 773 s. The partition bench's
-fix came after it and was not run through CI before the release.
+commit 4bde226 with an empty home folder, in 773 s, and again on commit
+7f70306, after the partition bench's fix and the release's documents, in
+670 s.
