@@ -118,5 +118,5 @@ commit 53dc1a8, the last change of the layout's inputs, for every one::
 
 The continuous integration command (``.ci/run``) passed in a clean clone of
 commit 4bde226 with an empty home folder, in 773 s, and again on commit
-7f70306, after the partition bench's fix and the release's documents, in
+16da245, after the partition bench's fix and the release's documents, in
 670 s.
