@@ -82,7 +82,16 @@ $(P)/5_2_route.odb: $(P)/4_cts.odb $(call src,flow/route.tcl)
 $(P)/6_final.def $(P)/6_final.gds &: $(P)/5_2_route.odb $(call src,flow/finish.tcl flow/gds_merge.py)
 	$(call layout,flow/finish.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/6_finish.log)
 
-$(P)/views/$(PARTITION).lef $(P)/views/$(PARTITION)_slow.lib &: $(P)/6_final.def $(call src,flow/views.tcl)
+# Parasitics of each corner, one extraction each, read by the views, the flat timing and the hand-off
+CORNERS := slow typical fast
+spefs = $(foreach corner,$(CORNERS),$(1)/spef/$(2)_$(corner).spef)
+
+$(P)/spef/$(PARTITION)_%.spef: $(P)/6_final.def $(call src,flow/extract.tcl)
+	$(call layout,flow/extract.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/extract_$*.log,$*)
+	@grep -E "^extract:" $(P)/extract_$*.log
+
+$(P)/views/$(PARTITION).lef $(P)/views/$(PARTITION)_slow.lib &: $(P)/6_final.def $(call spefs,$(P),$(PARTITION)) \
+	$(call src,flow/views.tcl)
 	$(call layout,flow/views.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/views_slow.log)
 	$(call layout,flow/views.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/views_typical.log,typical)
 	$(call layout,flow/views.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/views_fast.log,fast)
@@ -133,8 +142,12 @@ $(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl)
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
 
+$(T)/spef/$(TOP)_%.spef: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/extract.tcl)
+	$(call layout,flow/extract.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/extract_$*.log,$*)
+	@grep -E "^extract:" $(T)/extract_$*.log
+
 # The abstract's obstructions follow the L, so that the notch stays free for the MAC
-$(T)/views/$(TOP).lef: $(T)/6_final.def $(call src,flow/views.tcl flow/abstract_outline.py)
+$(T)/views/$(TOP).lef: $(T)/6_final.def $(call spefs,$(T),$(TOP)) $(call src,flow/views.tcl flow/abstract_outline.py)
 	$(call layout,flow/views.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/views_slow.log)
 	python3 flow/abstract_outline.py --def $(T)/6_final.def --lef $@
 	$(call layout,flow/views.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/views_typical.log,typical)
@@ -175,43 +188,35 @@ ir-maps-step:
 	cp $(CHECKS)/ir_maps_$(IR_STEP)/VSS.png doc/images/ir_vss_$(IR_STEP).png
 
 # Hand-off of both levels with a manifest.
-# GDS, netlist, LEF and Liberty are copied as the flow wrote them. SPEF of each corner and SDC
-# of each mode are written from the routed layout here, each in a session of its own with one
-# corner loaded. With HANDOFF_LAYOUTS empty and both build folders given by absolute path
-# (HANDOFF_PARTITION_DIR, HANDOFF_TOP_DIR), no layout rule applies, so the hand-off is taken
-# from layouts as they stand, such as a scratch copy.
+# GDS, netlist, LEF, Liberty and each corner's SPEF are copied as the flow wrote them. SDC of
+# each mode is written from the routed layout here, each in a session of its own. With
+# HANDOFF_LAYOUTS empty and both build folders given by absolute path (HANDOFF_PARTITION_DIR,
+# HANDOFF_TOP_DIR), no layout rule applies, so the hand-off is taken from layouts as they
+# stand, such as a scratch copy.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LAYOUTS ?= partition top
 HANDOFF_PARTITION_DIR ?= $(P)
 HANDOFF_TOP_DIR ?= $(T)
-HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
-HANDOFF_VIEWS := $(foreach level,$(PARTITION) $(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+HANDOFF_SDCS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
 
 # $(call handoff_session,SCRIPT,LEVEL,BUILD,SDC,CORNER,MODE)
 handoff_session = mkdir -p $(HANDOFF)/work && \
 	export HANDOFF_OUT=$(abspath $(HANDOFF)) HANDOFF_MODE=$(6) FLOW_PARTITION_VIEWS=$(abspath $(HANDOFF_PARTITION_DIR)/views) && \
 	( $(call layout,$(1),$(2),$(3),$(3)/6_final.v,$(4),$(HANDOFF)/work/$(@F).log,$(5)) ) && \
-	grep -E "^handoff (spef|sdc):" $(HANDOFF)/work/$(@F).log || { rm -f $@; exit 1; }
+	grep -E "^handoff sdc:" $(HANDOFF)/work/$(@F).log || { rm -f $@; exit 1; }
 
-handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_SDCS)
 	python3 scripts/handoff_collect.py --out $(HANDOFF) \
 	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) flow/finish.tcl --level $(TOP) $(HANDOFF_TOP_DIR) flow/top_finish.tcl \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --layout-inputs rtl flow constraints tools designs design.json \
-	  --spef-script scripts/handoff_spef.tcl --sdc-script scripts/handoff_sdc.tcl
+	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --layout-inputs rtl flow constraints tools designs design.json \
+	  --sdc-script scripts/handoff_sdc.tcl
 
-$(HANDOFF)/$(PARTITION)_%.spef: $(HANDOFF_PARTITION_DIR)/6_final.def $(call src,scripts/handoff_spef.tcl)
-	@$(call handoff_session,scripts/handoff_spef.tcl,$(PARTITION),$(HANDOFF_PARTITION_DIR),$(PARTITION_SDC),$*)
-
-$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_PARTITION_DIR)/views/$(PARTITION).lef \
-	$(call src,scripts/handoff_spef.tcl)
-	@$(call handoff_session,scripts/handoff_spef.tcl,$(TOP),$(HANDOFF_TOP_DIR),$(TOP_SDC),$*)
-
-$(HANDOFF)/$(PARTITION)_%.sdc: $(HANDOFF)/$(PARTITION)_slow.spef $(call src,scripts/handoff_sdc.tcl $(PARTITION_SDC))
+# The SDC sessions time each mode on the slow corner's extraction
+$(HANDOFF)/$(PARTITION)_%.sdc: $(HANDOFF_PARTITION_DIR)/spef/$(PARTITION)_slow.spef $(call src,scripts/handoff_sdc.tcl $(PARTITION_SDC))
 	@$(call handoff_session,scripts/handoff_sdc.tcl,$(PARTITION),$(HANDOFF_PARTITION_DIR),$(PARTITION_SDC),slow,$*)
 
-$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.spef $(call src,scripts/handoff_sdc.tcl $(TOP_SDC))
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_TOP_DIR)/spef/$(TOP)_slow.spef $(call src,scripts/handoff_sdc.tcl $(TOP_SDC))
 	@$(call handoff_session,scripts/handoff_sdc.tcl,$(TOP),$(HANDOFF_TOP_DIR),$(TOP_SDC),slow,$*)
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
@@ -313,20 +318,28 @@ geometry-top: $(T)/6_final.gds
 	set -o pipefail; $(PYTHON_EXE) scripts/check_top_geometry.py --gds $(T)/6_final.gds --map $(KIT_LAYER_MAP) \
 	  | tee $(CHECKS)/geometry/$(TOP).log
 
-flat-timing: $(FLAT_TOP_DIR)/6_final.v $(FLAT_TOP_DIR)/6_final.spef $(FLAT_PARTITION_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.spef
-	@status=0; for corner in slow fast; do for mode in func shift mbist; do \
+# Each corner reads that corner's extraction of both levels. FLAT_NOMINAL=1 reads the nominal
+# extraction of the layout flow's last stage at every corner instead, as release 1.0 did.
+FLAT_CORNERS ?= $(CORNERS)
+flat_spef = $(if $(FLAT_NOMINAL),$(abspath $(1)/6_final.spef),$(abspath $(1)/spef/$(2))_$$corner.spef)
+
+flat-timing: $(FLAT_TOP_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.v \
+	$(if $(FLAT_NOMINAL),$(FLAT_TOP_DIR)/6_final.spef $(FLAT_PARTITION_DIR)/6_final.spef,$(call spefs,$(FLAT_TOP_DIR),$(TOP)) $(call spefs,$(FLAT_PARTITION_DIR),$(PARTITION)))
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in func shift mbist; do \
 	  echo "flat: $$corner $$mode"; \
-	  export FLAT_MODE=$$mode FLAT_SPEF=$(abspath $(FLAT_TOP_DIR)/6_final.spef) FLAT_MACROS='$(BANK) $(FIFO)' \
+	  export FLAT_MODE=$$mode FLAT_SPEF=$(call flat_spef,$(FLAT_TOP_DIR),$(TOP)) FLAT_MACROS='$(BANK) $(FIFO)' \
 	    FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_DIR)/6_final.v) \
-	    FLAT_PARTITION_SPEF=$(abspath $(FLAT_PARTITION_DIR)/6_final.spef); \
+	    FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_DIR),$(PARTITION)); \
 	  ( $(call layout,scripts/flat_timing.tcl,$(TOP),$(CHECKS)/flat/$(TOP),$(FLAT_TOP_DIR)/6_final.v,$(TOP_SDC),$(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
-	  grep -E '^flat: (ok|FAIL|PASS)' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
+	  grep -E '^flat: (ok|FAIL|PASS|(setup|hold) slack across)' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
+	  grep -E '^flat: parasitics' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
-flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.spef
-	@status=0; for corner in slow fast; do for mode in func shift mbist; do \
+flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v \
+	$(if $(FLAT_NOMINAL),$(FLAT_PARTITION_DIR)/6_final.spef,$(call spefs,$(FLAT_PARTITION_DIR),$(PARTITION)))
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in func shift mbist; do \
 	  echo "flat: $$corner $$mode"; \
-	  export FLAT_MODE=$$mode FLAT_SPEF=$(abspath $(FLAT_PARTITION_DIR)/6_final.spef) FLAT_MACROS='$(BANK)'; \
+	  export FLAT_MODE=$$mode FLAT_SPEF=$(call flat_spef,$(FLAT_PARTITION_DIR),$(PARTITION)) FLAT_MACROS='$(BANK)'; \
 	  ( $(call layout,scripts/flat_timing.tcl,$(PARTITION),$(CHECKS)/flat/$(PARTITION),$(FLAT_PARTITION_DIR)/6_final.v,$(PARTITION_SDC),$(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
 	  grep -E '^flat: (ok|FAIL|PASS)' $(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log; \
 	done; done; exit $$status

@@ -18,7 +18,7 @@ puts -nonewline $file $constraints
 close $file
 set ::env(FLOW_SDC) $view_sdc
 
-# Read this session's corner alone.
+# Read this session's corner alone, with the parasitics extracted for it.
 # With several corners loaded, every view would get the slow corner's clock-to-output times.
 read_timing_views
 read_db $build/6_final.odb
@@ -26,7 +26,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_layout_rules
-read_spef $build/6_final.spef
+set parasitics $build/spef/${level}_$corner.spef
+read_spef $parasitics
+puts "views: parasitics $parasitics"
 
 # Write the timing view of this corner
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

@@ -77,6 +77,7 @@ if {[llength $instances]} {
 link_design $top
 
 # Read each level's parasitics, the partition's once for each of its instances
+puts "flat: parasitics read: $top_spef[expr {[llength $instances] ? ", $partition_spef for each partition" : ""}]"
 read_spef $top_spef
 foreach instance $instances {
   if {![llength [get_cells -quiet $instance]]} {
@@ -202,6 +203,45 @@ foreach {check slack total} [list setup $setup $setup_total hold $hold $hold_tot
     puts [format "flat: FAIL, %s slack %.3f ns, total %.3f ns, see %s" $check $slack $total $timing]
     incr failures
   }
+}
+
+# Worst paths across the partitions' ports: those that start or end inside a partition and
+# cross its edge, clock pins left out
+if {[llength $instances]} {
+  set boundary {}
+  foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+      if {![string match *clk* [get_name $pin]]} {
+        lappend boundary $pin
+      }
+    }
+  }
+  if {![llength $boundary]} {
+    fail "no partition ports found"
+  }
+  set report [open ${prefix}.boundary.rpt w]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -through $boundary -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      fail "no $check path across the partitions' ports"
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set slack [get_property $worst slack]
+    if {![string is double -strict $slack]} {
+      fail "no $check slack across the partitions' ports"
+    }
+    set from [get_full_name [get_property $worst startpoint]]
+    set to [get_full_name [get_property $worst endpoint]]
+    puts [format "flat: %s slack across the partitions' ports %.3f ns, from %s to %s" $check $slack $from $to]
+    puts $report [format "%s slack %.3f ns, from %s to %s" $check $slack $from $to]
+  }
+  close $report
+  report_checks -path_delay min -through $boundary -group_path_count 5 -digits 3 >> ${prefix}.boundary.rpt
 }
 
 if {[llength $missing] || [llength $partial]} {

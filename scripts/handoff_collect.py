@@ -55,7 +55,6 @@ parser.add_argument("--level", nargs=3, action="append", required=True, metavar=
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--layout-inputs", nargs="+", required=True)
-parser.add_argument("--spef-script", required=True)
 parser.add_argument("--sdc-script", required=True)
 options = parser.parse_args()
 
@@ -77,12 +76,11 @@ for name, build, finish in options.level:
         entries.append((f"{name}_{corner}.lib", views / f"{name}_{corner}.lib", "flow/views.tcl",
                         build / f"views_{corner}.log", layout_inputs))
     for corner in options.corners:
-        file = f"{name}_{corner}.spef"
-        entries.append((file, None, options.spef_script, work / f"{file}.log", layout_inputs + [options.spef_script]))
+        entries.append((f"{name}_{corner}.spef", build / "spef" / f"{name}_{corner}.spef", "flow/extract.tcl",
+                        build / f"extract_{corner}.log", layout_inputs))
     for mode in options.modes:
         file = f"{name}_{mode}.sdc"
-        entries.append((file, None, options.sdc_script, work / f"{file}.log",
-                        layout_inputs + [options.spef_script, options.sdc_script]))
+        entries.append((file, None, options.sdc_script, work / f"{file}.log", layout_inputs + [options.sdc_script]))
 
 # Check that every view and every log is there
 missing = []
@@ -94,6 +92,24 @@ if missing:
     for path in missing:
         print(f"handoff: FAIL, missing or empty {path}")
     sys.exit(f"handoff: FAIL, {len(missing)} files missing, no manifest written")
+
+# Check that each corner's Liberty view was characterized on that corner's extraction, the
+# same file that the hand-off carries as the corner's SPEF
+extractions = []
+for name, build, finish in options.level:
+    build = shown(build)
+    for corner in options.corners:
+        spef = build / "spef" / f"{name}_{corner}.spef"
+        rules = build / "spef" / f"{name}_{corner}.rules"
+        log = build / f"views_{corner}.log"
+        read = [line.split(None, 2)[2].strip() for line in log.read_text().splitlines()
+                if line.startswith("views: parasitics ")]
+        if read != [str(spef.absolute())]:
+            sys.exit(f"handoff: FAIL, {log} does not show that the {corner} view read {spef} alone: {read}")
+        if not rules.is_file():
+            sys.exit(f"handoff: FAIL, missing {rules}")
+        extractions.append((f"{name} {corner}", str(spef), sha256(spef)[:16], str(rules), sha256(rules)[:16],
+                            f"{name}_{corner}.lib, {name}_{corner}.spef, flat timing"))
 
 # Remove what an earlier hand-off left that this one does not hold
 expected = {entry[0] for entry in entries}
@@ -118,10 +134,20 @@ text = f"""Lanier-FEC hand-off
 
 Collected by make handoff in a checkout of commit {checkout}.
 Commit is the last commit that changed the inputs of a file's run: the RTL, flow,
-constraints, tools and design files, and the hand-off scripts for SPEF and SDC.
+constraints, tools and design files, and the hand-off script for SDC.
 Made by names the script and the log of that run.
 
 {table(("File", "SHA-256", "Made by", "Commit"), rows)}
+
+Parasitics
+----------
+
+Each level's routed layout is extracted once for each corner by flow/extract.tcl: slow on
+the maximum RC, fast on the minimum, typical on the nominal. That one file is the corner's
+hand-off SPEF, the parasitics of its Liberty view (checked in each view's log) and those that
+make flat-timing reads.
+
+{table(("Level and corner", "Extraction", "SHA-256 (first 16)", "Rules", "SHA-256 (first 16)", "Read by"), extractions)}
 """
 manifest.write_text(text)
 print(f"handoff: {len(rows)} files in {out}, manifest {manifest}")

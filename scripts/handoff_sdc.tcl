@@ -8,7 +8,7 @@ if {$mode ni {func shift mbist}} {
   error "unknown mode $mode"
 }
 set sdc $out/${level}_$mode.sdc
-set spef $out/${level}_$corner.spef
+set spef $build/spef/${level}_$corner.spef
 file delete -force $sdc
 
 # Read the routed layout with this corner's parasitics

@@ -1,18 +1,21 @@
-# Hand-off parasitics of one corner
+# Parasitics of one corner from the routed layout
+#
+# One extraction a corner feeds the level's timing views, the flat timing across the
+# hierarchy and the hand-off: slow on the maximum RC, fast on the minimum, typical on the
+# nominal.
 
-source [file dirname [file normalize [info script]]]/../flow/common.tcl
+source [file dirname [info script]]/common.tcl
 
-set out $::env(HANDOFF_OUT)
-set work $out/work
-file mkdir $work
+set out $build/spef
+file mkdir $out
 set spef $out/${level}_$corner.spef
 file delete -force $spef
 
-# Write the extraction rules of this corner.
+# Extraction rules of the corner.
 # The kit's reference rules hold the nominal model alone. Its other rules come at min, nom
-# and max, but at nom they cost the partition over 3 ns of setup against the reference. So
-# each value of the reference is scaled by the ratio of the max (slow) or min (fast) value
-# to the nom value at the same place in those rules.
+# and max, but at nom they cost the partition over 3 ns of setup against the reference, so
+# they are read only as ratios: each value of the reference is scaled by the max (slow) or
+# min (fast) value over the nom value at the same place in those rules.
 set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 set reference_rules $kit_rules/IHP_rcx_patterns.rules
 set corner_models {slow max typical nom fast min}
@@ -40,9 +43,16 @@ proc numeric_row {words} {
   return 1
 }
 
-set rules $work/${level}_$corner.rules
+proc spread {values} {
+  set values [lsort -real $values]
+  return [format "median %.3f, %.3f to %.3f" \
+    [lindex $values [expr {[llength $values] / 2}]] [lindex $values 0] [lindex $values end]]
+}
+
+set rules $out/${level}_$corner.rules
 if {$model eq "nom"} {
-  set rules $reference_rules
+  file copy -force $reference_rules $rules
+  puts "extract: $corner corner on the reference rules, unscaled"
 } else {
   set reference [read_lines $reference_rules]
   set nominal [read_lines $kit_rules/ihp-sg13g2.nom.magic.rules]
@@ -52,7 +62,8 @@ if {$model eq "nom"} {
   }
   set section ""
   set scaled {}
-  set ratios {}
+  set resistance {}
+  set capacitance {}
   foreach line $reference nominal_line $nominal extreme_line $extreme {
     set words [regexp -all -inline {\S+} $line]
     set nominal_words [regexp -all -inline {\S+} $nominal_line]
@@ -79,17 +90,21 @@ if {$model eq "nom"} {
       if {$nominal_value > 0} {
         set ratio [expr {[lindex $extreme_words $column] / $nominal_value}]
         lset words $column [format %.6g [expr {[lindex $words $column] * $ratio}]]
-        lappend ratios $ratio
+        lappend [expr {$column == 3 ? "resistance" : "capacitance"}] $ratio
       }
     }
     lappend scaled [join $words " "]
   }
+  if {![llength $resistance] || ![llength $capacitance]} {
+    error "no scaled values in the kit's rules"
+  }
   set handle [open $rules w]
   puts -nonewline $handle [join $scaled "\n"]
   close $handle
-  set ratios [lsort -real $ratios]
-  puts [format "handoff spef: %s rules scaled by %.3f to %.3f, median %.3f" $model \
-    [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]]]
+  puts "extract: $corner corner on the reference rules scaled to the kit's $model rules"
+  puts "extract: $corner resistance over nominal: [spread $resistance] ([llength $resistance] values)"
+  puts "extract: $corner capacitance over nominal: [spread $capacitance] ([llength $capacitance] values)"
+  puts "extract: $corner all values over nominal: [spread [concat $resistance $capacitance]]"
 }
 
 # Extract the routed layout
@@ -98,6 +113,16 @@ read_db $build/6_final.odb
 set_layout_rules
 extract_parasitics -ext_model_file $rules
 write_spef $spef
+
+set nets 0
+set handle [open $spef]
+while {[gets $handle line] >= 0} {
+  incr nets [string match "\\*D_NET *" $line]
+}
+close $handle
+if {!$nets} {
+  error "$spef holds no nets"
+}
 
 # Time the functional mode on it.
 # Port delays count from the mean clock arrival, so the parasitics come before the
@@ -108,14 +133,5 @@ set ::SIGNOFF_MODE func
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $spef
-set nets 0
-set handle [open $spef]
-while {[gets $handle line] >= 0} {
-  incr nets [string match "\\*D_NET *" $line]
-}
-close $handle
-if {!$nets} {
-  error "$spef holds no nets"
-}
-puts [format "handoff spef: %s %s, %d nets, func setup slack %.3f ns, hold slack %.3f ns" \
+puts [format "extract: %s %s, %d nets, func setup slack %.3f ns, hold slack %.3f ns" \
   $level $corner $nets [worst_slack -max] [worst_slack -min]]
