@@ -279,7 +279,7 @@ FLAT_PARTITION_DIR ?= $(P)
 FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
-	flat-timing flat-timing-partition flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails
+	flat-timing flat-timing-partition boundary-arcs boundary-arcs-fails flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails
 
 checks: scan-check xprop geometry-top flat-timing flat-ir ir-hotspots bist-tap bist-tap-fault
 
@@ -343,6 +343,31 @@ flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v \
 	  ( $(call layout,scripts/flat_timing.tcl,$(PARTITION),$(CHECKS)/flat/$(PARTITION),$(FLAT_PARTITION_DIR)/6_final.v,$(PARTITION_SDC),$(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
 	  grep -E '^flat: (ok|FAIL|PASS)' $(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
+
+# Boundary arcs of the partition's timing views at each corner. BOUNDARY_BEFORE names a folder
+# of earlier views, such as those of another release, to set beside them.
+BOUNDARY_BEFORE ?=
+BOUNDARY_ARCS := $(CHECKS)/boundary_arcs
+
+boundary-arcs: $(P)/views/$(PARTITION).lef
+	mkdir -p $(BOUNDARY_ARCS)
+	set -o pipefail; python3 scripts/boundary_arcs.py \
+	  $(foreach corner,$(CORNERS),--view $(corner)=$(P)/views/$(PARTITION)_$(corner).lib \
+	    $(if $(BOUNDARY_BEFORE),--before $(corner)=$(BOUNDARY_BEFORE)/$(PARTITION)_$(corner).lib)) \
+	  --rst $(BOUNDARY_ARCS)/boundary_arcs.rst | tee $(BOUNDARY_ARCS)/boundary_arcs.log
+
+# Check that a view with a table value that is no number, and one cut short, fail
+boundary-arcs-fails: $(P)/views/$(PARTITION).lef
+	mkdir -p $(BOUNDARY_ARCS)/fails
+	awk '/values *\(/ && !done { sub(/[0-9]+\.[0-9]+/, "x.y"); done = 1 } { print }' \
+	  $(P)/views/$(PARTITION)_slow.lib > $(BOUNDARY_ARCS)/fails/garbled.lib
+	head -c 200000 $(P)/views/$(PARTITION)_slow.lib > $(BOUNDARY_ARCS)/fails/short.lib
+	@for view in garbled short; do \
+	  if python3 scripts/boundary_arcs.py --view slow=$(BOUNDARY_ARCS)/fails/$$view.lib > $(BOUNDARY_ARCS)/fails/$$view.log 2>&1; then \
+	    echo "boundary arcs: the $$view view passed"; exit 1; \
+	  fi; \
+	  grep -E '^boundary arcs: FAIL,' $(BOUNDARY_ARCS)/fails/$$view.log || exit 1; \
+	done
 
 # Flat IR drop across both levels at 1.25 times each level's sign-off power.
 # The power tables are those of each level's last whole sign-off run.
