@@ -86,7 +86,7 @@ $(P)/6_final.def $(P)/6_final.gds &: $(P)/5_2_route.odb $(call src,flow/finish.t
 CORNERS := slow typical fast
 spefs = $(foreach corner,$(CORNERS),$(1)/spef/$(2)_$(corner).spef)
 
-$(P)/spef/$(PARTITION)_%.spef: $(P)/6_final.def $(call src,flow/extract.tcl)
+$(P)/spef/$(PARTITION)_%.spef: $(P)/6_final.def $(call src,flow/extract.tcl flow/rc_rules.tcl)
 	$(call layout,flow/extract.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/extract_$*.log,$*)
 	@grep -E "^extract:" $(P)/extract_$*.log
 
@@ -136,13 +136,13 @@ top: $(T)/6_final.gds $(T)/views/$(TOP).lef $(T)/final.png
 $(T)/4_cts.odb: $(T)/3_place.odb $(call src,flow/top_cts.tcl flow/top_corners.tcl flow/corners.tcl tools/hooks/cts.tcl)
 	$(call layout,flow/top_cts.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/4_cts.log)
 
-$(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl)
+$(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl flow/rc_rules.tcl)
 	$(call layout,flow/top_route.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/5_route.log)
 
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
 
-$(T)/spef/$(TOP)_%.spef: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/extract.tcl)
+$(T)/spef/$(TOP)_%.spef: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/extract.tcl flow/rc_rules.tcl)
 	$(call layout,flow/extract.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/extract_$*.log,$*)
 	@grep -E "^extract:" $(T)/extract_$*.log
 

@@ -6,17 +6,19 @@ source $flow_dir/top_corners.tcl
 
 open_stage 5_2_route
 
-# Repair limits and hold on the extracted routes.
-# Sign-off extracts afresh, with the maximum RC at the slow corner and the minimum at the fast
-# one. Against this extraction it found slew over the limit on long nets from weak drivers, and
-# up to 0.15 ns less hold on the ingress paths into the strip, whose clock crosses the column on
-# one long wire. Slew and load are repaired here with a margin for the RC spread, and hold to
-# 0.2 ns. The unchanged cells stay locked, and only the nets of new, resized or moved cells are
-# routed again.
+# Repair limits and hold on the extracted routes, the slow corner on the maximum RC and the
+# fast one on the minimum.
+# Against sign-off's extraction the nominal one left slew over the limit on long nets from
+# weak drivers, and up to 0.15 ns less hold on the ingress paths into the strip, whose clock
+# crosses the column on one long wire. Slew and load are repaired with a margin, and hold to
+# 0.2 ns. A cell that takes a slow edge cannot give an SRAM's input a sharp one however large
+# it grows, so those inputs get a buffer of their own. The unchanged cells stay locked, and
+# only the nets of new, resized or moved cells are routed again.
 set slew_margin 15
 set cap_margin 15
 set eco_hold_margin 0.2
-read_spef $build/5_2_route.spef
+read_spef -corner slow $build/5_2_route_slow.spef
+read_spef -corner fast $build/5_2_route_fast.spef
 puts [format "6_eco: worst hold %.3f ns on the extracted routes" [worst_slack -min]]
 set block [ord::get_db_block]
 set placed {}
@@ -28,6 +30,46 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Buffer each SRAM input whose edge is still slower than the SRAM's tightest input limit, less
+# the margin, next to its pin
+set tightest {}
+foreach master $sram_masters {
+  set handle [open [sram_view lib ${master}_[dict get $sram_corners slow].lib]]
+  set limits [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} [read $handle]]
+  close $handle
+  set values [lmap {match value} $limits {set value}]
+  if {![llength $values]} {
+    error "no max_transition in the slow view of $master"
+  }
+  dict set tightest $master [tcl::mathfunc::min {*}$values]
+}
+set dbu [$block getDbUnitsPerMicron]
+set edge_buffers 0
+foreach master $sram_masters {
+  set target [expr {[dict get $tightest $master] * (1 - $slew_margin / 100.0)}]
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock] || ![llength [get_nets -quiet -of_objects $pin]]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $target} {
+        continue
+      }
+      set iterm [[$block findInst [get_full_name $cell]] findITerm [get_name $pin]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [get_full_name $pin]"
+      }
+      incr edge_buffers
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -buffer_name sram_edge_$edge_buffers \
+        -net_name sram_edge_net_$edge_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 4.0}]]
+      puts [format "6_eco: buffer at %s, slew %.3f ns against %.3f ns" [get_full_name $pin] $slew $target]
+    }
+  }
+}
+puts "6_eco: $edge_buffers SRAM inputs buffered at the pin"
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

@@ -183,6 +183,14 @@ puts "5_2_route: $violations routing violations, $antennas antenna violations"
 # Save before extraction, which drops the router's patches
 save_stage 5_2_route
 
+# Extract the slow corner on the maximum RC and the fast one on the minimum, which the
+# finish repairs against
+source $flow_dir/rc_rules.tcl
+foreach rc_corner {slow fast} {
+  extract_parasitics -ext_model_file [corner_rules $rc_corner $build/reports/5_2_route_$rc_corner.rules 5_2_route]
+  write_spef $build/5_2_route_$rc_corner.spef
+}
+
 # Time the extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_route.spef
