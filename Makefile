@@ -335,6 +335,19 @@ flat-timing: $(FLAT_TOP_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.v \
 	  grep -E '^flat: parasitics' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
+# Check that a slew limit that no net meets fails the flat run
+flat-timing-fails: $(FLAT_TOP_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.v $(call spefs,$(FLAT_TOP_DIR),$(TOP)) \
+	$(call spefs,$(FLAT_PARTITION_DIR),$(PARTITION))
+	@mkdir -p $(CHECKS)/flat_fails
+	echo 'set_max_transition 0.01 [current_design]' > $(CHECKS)/flat_fails/tight.sdc
+	@corner=fast; export FLAT_MODE=func FLAT_SPEF=$(call flat_spef,$(FLAT_TOP_DIR),$(TOP)) FLAT_MACROS='$(BANK) $(FIFO)' \
+	  FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_DIR)/6_final.v) \
+	  FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_DIR),$(PARTITION)) FLAT_EXTRA_SDC=$(abspath $(CHECKS)/flat_fails/tight.sdc); \
+	if ( $(call layout,scripts/flat_timing.tcl,$(TOP),$(CHECKS)/flat_fails,$(FLAT_TOP_DIR)/6_final.v,$(TOP_SDC),$(CHECKS)/flat_fails/fast_func.log,fast) ) > /dev/null; then \
+	  echo "flat: a slew limit of 0.01 ns passed"; exit 1; \
+	fi; \
+	grep -E '^flat: FAIL, [0-9]+ pins over their slew or load limit' $(CHECKS)/flat_fails/fast_func.log
+
 flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v \
 	$(if $(FLAT_NOMINAL),$(FLAT_PARTITION_DIR)/6_final.spef,$(call spefs,$(FLAT_PARTITION_DIR),$(PARTITION)))
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in func shift mbist; do \

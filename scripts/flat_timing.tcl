@@ -58,7 +58,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty [readable $platform/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach macro $macros {
   set view ""
-  foreach folder [list $platform/lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib] {
+  # The kit's own view first: the platform's copy of the bank's views gives A_DOUT's maximum
+  # capacitance as "6.4e-14", which reads as a limit of zero picofarads
+  foreach folder [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib $platform/lib] {
     if {$view eq "" && [file readable $folder/${macro}_$sram_corner.lib]} {
       set view $folder/${macro}_$sram_corner.lib
     }
@@ -123,6 +125,11 @@ foreach name [lrange [concat $missing $partial] 0 4] {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
+set extra_sdc [setting FLAT_EXTRA_SDC none]
+if {$extra_sdc ne "none"} {
+  puts "flat: extra constraints from $extra_sdc"
+  read_sdc [readable $extra_sdc]
+}
 set_propagated_clock [all_clocks]
 
 # Gather the core clock sinks: registers and every memory clock pin
@@ -203,6 +210,22 @@ foreach {check slack total} [list setup $setup $setup_total hold $hold $hold_tot
     puts [format "flat: FAIL, %s slack %.3f ns, total %.3f ns, see %s" $check $slack $total $timing]
     incr failures
   }
+}
+
+# Slew and load against Liberty's and the constraints' limits over both levels
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators -digits 4}
+set report [open ${prefix}.electrical.rpt w]
+puts $report $electrical
+close $report
+set over [regexp -all -line {\(VIOLATED\)\s*$} $electrical]
+if {$over == 0 && [regexp {VIOLATED} $electrical]} {
+  fail "cannot read the slew and load report"
+}
+if {$over} {
+  puts "flat: FAIL, $over pins over their slew or load limit, see ${prefix}.electrical.rpt"
+  incr failures
+} else {
+  puts "flat: ok, no pin over its slew or load limit"
 }
 
 # Worst paths across the partitions' ports: those that start or end inside a partition and
