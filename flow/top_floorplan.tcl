@@ -78,6 +78,15 @@ while {$high - $low > 0.1} {
   }
 }
 set die_width [expr {ceil($high / $site_width / 3) * 3 * $site_width}]
+if {[info exists frozen_die_width]} {
+  if {$die_width > $frozen_die_width + 1e-6} {
+    error [format "the cells need a die %.2f um wide at %.0f%% utilization, over the frozen %.2f um" \
+      $die_width [expr {100 * $target_utilization}] $frozen_die_width]
+  }
+  puts [format "floorplan: die width %.2f um frozen, %.2f um found for the target utilization" \
+    $frozen_die_width $die_width]
+  set die_width $frozen_die_width
+}
 
 # Snap the notch to the row and site grid
 set notch_width [expr {round($die_width * $notch_share / $site_width) * $site_width}]

@@ -22,6 +22,10 @@ set partition_gds [file dirname $partition_views]/6_final.gds
 # framers. Channels 0 and 1, which enter on the south edge, take the two southern places.
 set partitions {u_channel3 u_channel2 u_channel0 u_channel1}
 set target_utilization 0.54
+# The outline joined the targets at RTL freeze: the die width that release 1.0 found from the
+# frozen RTL's synthesis. A later synthesis may come out a little smaller, which would move
+# the notch and the pins on it; it must never need more.
+set frozen_die_width 3915.36
 set utilization_tolerance 0.03
 set notch_share [expr {1.0 / 3.0}]
 set core_margin 45.36
