@@ -44,7 +44,7 @@ PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 
 .PHONY: all partition top handoff readme-picture ir-maps ir-maps-step synth-partition floorplan-partition place-partition \
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
-	early early-partition early-top model bench ci signoff clean
+	early early-partition early-top model bench ci signoff drc-extra clean
 
 all: partition top handoff
 
@@ -490,6 +490,17 @@ signoff: all
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
 	exit $$status
+
+# The top's DRC with the kit's extra rules too, on the layout as built. The release bars leave
+# them out at this size, so this is a run of its own, from a copy of the top's configuration
+# with extra_rules set; it takes about an hour on 8 cores and 10 GB or more.
+DRC_EXTRA := $(BUILD)/signoff/drc-extra
+
+drc-extra: $(T)/6_final.gds
+	mkdir -p $(DRC_EXTRA)-config
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(DRC_EXTRA)-config/$(TOP).toml
+	grep -qx 'extra_rules = true' $(DRC_EXTRA)-config/$(TOP).toml
+	signoff run $(DRC_EXTRA)-config/$(TOP).toml --only drc -j $(SIGNOFF_CORES) --out $(DRC_EXTRA)
 
 clean:
 	rm -rf $(P) $(T) $(BENCH)
