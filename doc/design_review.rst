@@ -267,3 +267,92 @@ of the hand-off.
        parasitics, but also at the nominal extraction, so the effect was
        not measured.
      - Listed in the integration notes, section Known limits.
+
+Findings of release 1.1
+=======================
+
+Release 1.1 set out to close three known limits of release 1.0: the Liberty
+views and the flat timing on the nominal extraction, and the top's DRC on the
+kit's main rules alone. The cases below are those limits and what the runs
+for them showed. Each names the record in ``runs/`` that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each Liberty view was characterized on the nominal extraction (C6):
+       the slow view saw less wire delay than the slow corner's RC, and the
+       fast view more than the fast corner's, so the top and the chip read
+       optimistic setup and hold at the partition's ports.
+     - Medium
+     - One extraction a corner, slow on the maximum RC and fast on the
+       minimum, feeds the view of that corner, the flat timing and the
+       hand-off SPEF; the manifest names it and checks it in each view's
+       log.
+     - Boundary arcs before and after: at slow the partition launches up to
+       0.21 ns later, at fast its earliest output comes 20 ps sooner
+       (record 16).
+   * - E2
+     - The flat timing across the hierarchy read the nominal parasitics at
+       every corner, and the hold of paths across a partition's port at the
+       fast corner was not measured.
+     - Medium
+     - The flat run reads each corner's extraction of both levels, runs at
+       typical too, checks slew and load, and gives the worst setup and
+       hold through the partitions' ports.
+     - Flat hold at fast +0.045 ns overall and +0.306 ns across the ports,
+       no pin over a slew or load limit in nine runs (record 16).
+   * - E3
+     - The top's DRC ran the kit's main rules only.
+     - Medium
+     - The top's layout was checked once with the extra rules as well, in a
+       run of its own; the main-rules sign-off stays as before, as the
+       release bars leave the extra rules out at this size.
+     - Record 16, section The top's DRC with the extra rules.
+   * - E4
+     - With the new partition views the top was laid out again, and its
+       FIFO SRAM's address input ``A_ADDR[6]`` broke the SRAM's 0.5952 ns
+       slew limit at sign-off's slow corner (0.610 ns). The finish stage
+       had repaired on the nominal extraction, where the pin read 0.580 ns,
+       and its driver took a 1.43 ns edge from a weak inverter, which no
+       size of the driver could sharpen.
+     - High
+     - The top's finish repairs against the slow corner's maximum RC and
+       the fast corner's minimum, and buffers each SRAM input still over
+       the SRAM's tightest limit less the 15% margin beside its pin.
+     - Top sign-off electrical, 28 of 28 (record 16).
+   * - E5
+     - The top's synthesis reads the partition's slow view, so the new view
+       gave 725 fewer cells, and the floorplan, which sized the die from the
+       cell area, moved the notch and its pins by about a micron.
+     - Medium
+     - The die width is held at release 1.0's, and the floorplan stops if
+       the cells ever need a wider die at the target utilization.
+     - Outline of 1.1 equal to 1.0's; the stop seen with a narrower frozen
+       width in a scratch copy (record 16).
+   * - E6
+     - The platform's copy of the bank's Liberty views gives ``A_DOUT``'s
+       maximum capacitance as ``"6.4e-14"``, a limit of zero picofarads.
+       The layout flow reads that copy, so its repairs see a zero limit on
+       the banks' read-data nets, which no repair can meet.
+     - Low
+     - The flat run reads the kit's SRAM views first. The layout flow is
+       left as it is, since a change would lay the partition out again;
+       its sign-off reads 0.064 pF and passes.
+     - Flat timing, electrical part (record 16). Listed in the integration
+       notes, section Known limits.
+   * - E7
+     - After its last repair the top's finish stage warns that switching
+       neighbours could put 35 SRAM inputs over their slew limit, such as
+       ``A_ADDR[3]`` of FIFO slice 1 at 0.474 ns where the repair aims under
+       0.357 ns. No check of the project or of sign-off analyses coupling.
+     - Low
+     - None. Signal integrity is not analysed; the warning is recorded.
+     - ``build/lanier_fec/6_finish.log``; listed in the integration notes,
+       section Known limits.

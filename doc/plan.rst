@@ -341,7 +341,10 @@ Top
 The die outline is the L polygon of 3,915.36 x 5,080.32 um with the notch for
 the MAC and PCS at the northeast, a third of the width and a third of the
 height (1,305.12 x 1,693.44 um). The notch edges are block boundary, so the
-hand-off LEF and GDS leave the MAC free.
+hand-off LEF and GDS leave the MAC free. The floorplan found the width from
+the synthesized cells at the target utilization; since the outline joined
+the targets at RTL freeze, the width is held at that of release 1.0, and the
+floorplan stops if the cells ever need more.
 
 The four partitions stand in one column near the west edge, ``u_channel0``
 at the south and ``u_channel3`` at the north, with 30 um plain channels
@@ -408,6 +411,61 @@ register and SRAM clock pin, measured flat across the partitions and the top.
 The partition builds its own tree, and the top balances to the partition's
 clock pin with the partition's inner insertion as a pin delay. The achieved
 figures are recorded in ``runs/``.
+
+Parasitics and corners
+======================
+
+Each level's routed layout is extracted once for each corner, by the flow's
+extraction stage, and that one file feeds the level's Liberty view of the
+corner, the flat timing across the hierarchy and the hand-off SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Corner
+     - RC
+     - Rules
+   * - slow
+     - maximum
+     - The kit's OpenRCX reference rules, each value scaled by the kit's
+       ``max`` rules over its ``nom`` rules at the same place.
+   * - typical
+     - nominal
+     - The kit's OpenRCX reference rules as they are. The layout flow's
+       own stages extract with these too.
+   * - fast
+     - minimum
+     - The reference rules, each value scaled by the kit's ``min`` rules
+       over its ``nom`` rules.
+
+The reference rules are the only ones that the kit gives for OpenRCX; they
+hold the nominal model alone. The kit's three other rule sets give the
+spread from minimum to maximum, but not the reference's values: extracted
+on their ``nom`` set as it stands, the partition's slow setup slack was
+-2.18 ns against +0.997 ns on the reference (record 16 in ``runs/``). So
+only their ratios are taken. The extraction stage prints the spread of those
+ratios over the rules' resistance and capacitance values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - Resistance over nominal
+     - Capacitance over nominal
+   * - slow
+     - median 1.170, 1.167 to 1.364
+     - median 1.119, 1.007 to 1.216
+   * - fast
+     - median 0.830, 0.636 to 0.833
+     - median 0.868, 0.807 to 0.987
+
+Sign-off's timing, by its own note, scales the reference's capacitance alone,
+by 1.12 and 0.88. These rules are wider: the wire resistance moves too, by 17%
+at the median, and a slow edge on a long wire grows with both. The top's
+finish stage repairs slew, load and hold against the same slow and fast
+rules, on the routed database before fill.
 
 Power
 =====
@@ -721,6 +779,11 @@ top's own. Synthesis of the frozen RTL gives 21,303 and 32,417 cells, with
 counts leave out the macros (banks, partitions and FIFO SRAMs). They are
 taken before layout, so they hold no scan flops, no repair or hold buffers
 and no clock tree.
+
+Since release 1.1 the top's synthesis reads the partition's slow view on the
+maximum RC, and gives 31,692 cells with the same 7,259 registers (sign-off
+size, record 16). The split by unit and the counts of the routed layouts
+below are those of release 1.0.
 
 The synthesized netlists are flat, except that the top keeps its four ingress
 framers whole for their fences in the strip. Registers keep their RTL names,

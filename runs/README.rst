@@ -191,6 +191,15 @@ are ideal. A record of each numbered run is in this folder.
      - 77, cleared
      - 0
      - 892,817
+   * - 16
+     - top
+     - whole sign-off on the corner views, frozen outline, SIGNOFF PASS
+     - +1.102
+     - 0
+     - +0.165
+     - 85, cleared
+     - 0 (extra rules too)
+     - 887,463
 
 RTL freeze
 ==========
@@ -203,5 +212,6 @@ here.
 
 The figures of ``runs/signoff.csv`` were written by the sign-off command
 (``--record``): the partition's in its whole run of record 12, the top's in
-its whole run after hot-spot steps 1 and 2 (record 13). The release run
-(record 15) met them within 2%.
+its whole run on the corner views (record 16). Until then the top's came from
+its whole run after hot-spot steps 1 and 2 (record 13), which the release run
+of 1.0 (record 15) met within 2%.
