@@ -114,8 +114,10 @@ report_partition_clocks 4_cts_tree
 # Clock buffers are the strongest loads among the top's cells. One midway between two straps
 # draws its current along 12 um of Metal1 rail, and the tree builder packs several into one
 # such span, which raised the static drop at the strip's clock feed by 2 mV. Over a pair, a
-# buffer draws straight from the via stacks of both rails, and the legalizer spreads the
-# buffers that chose the same pair.
+# buffer draws straight from the via stacks of both rails. The tree builder also stacks chains
+# of balancing buffers in one place (twelve in 40 x 16 um below the notch), which made an IR hot
+# spot, so each buffer takes the nearest pair within reach with no other clock buffer within
+# the gap along it, or else the nearest pair, and the legalizer spreads the rest.
 set pair_gap [expr {round(($strap_width + $strap_spacing) * $dbu)}]
 set metal [[[ord::get_db] getTech] findLayer $strap_layer]
 foreach net_name {VDD VSS} {
@@ -139,9 +141,11 @@ foreach ground $straps(VSS) {
   }
 }
 set pairs [lsort -integer -index 0 $pairs]
-set reach [expr {round($strap_pitch * $dbu)}]
+set reach [expr {round($clock_buffer_reach * $strap_pitch * $dbu)}]
+set gap [expr {round($clock_buffer_gap * $dbu)}]
 set moved 0
 set moved_length 0
+set taken [dict create]
 set clock_buffers [lmap inst [$block getInsts] {
   set name [$inst getName]
   expr {[string match clkbuf_* $name] || [string match strip_feed* $name] || [string match strip_clock* $name] ? $inst : [continue]}
@@ -151,16 +155,33 @@ foreach inst $clock_buffers {
   set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
+  set nearest ""
   foreach pair $pairs {
     lassign $pair x low high
-    if {$center_y >= $low && $center_y <= $high && abs($x - $center_x) <= $reach &&
-        ($best eq "" || abs($x - $center_x) < abs($best - $center_x))} {
+    if {$center_y < $low || $center_y > $high || abs($x - $center_x) > $reach} {
+      continue
+    }
+    if {$nearest eq "" || abs($x - $center_x) < abs($nearest - $center_x)} {
+      set nearest $x
+    }
+    set free 1
+    foreach y [expr {[dict exists $taken $x] ? [dict get $taken $x] : {}}] {
+      if {abs($y - $center_y) < $gap} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($x - $center_x) < abs($best - $center_x))} {
       set best $x
     }
   }
   if {$best eq ""} {
+    set best $nearest
+  }
+  if {$best eq ""} {
     continue
   }
+  dict lappend taken $best $center_y
   $inst setLocation [expr {[$box xMin] + $best - $center_x}] [$box yMin]
   incr moved
   incr moved_length [expr {abs($best - $center_x)}]

@@ -75,6 +75,9 @@ set strap_width 3.0
 set strap_pitch 25.2
 set strap_spacing 2.0
 set rail_end 1.0
+# Clock buffers go over a strap pair within two strap pitches, at least 10 um apart along it
+set clock_buffer_reach 2
+set clock_buffer_gap 10.0
 set top_strap_layer TopMetal2
 set top_strap_width 19.5
 set top_strap_pitch 60.0
