@@ -20,16 +20,16 @@ lanier_fec,bench_channel_mbps,1500
 lanier_fec,bench_first_word_cycles,8
 lanier_fec,bench_sustained_end_ns,957525
 lanier_fec,bench_sustained_start_ns,106525
-lanier_fec,cell_area_um2,887463
+lanier_fec,cell_area_um2,885984
 lanier_fec,core_area_um2,1.9081e+07
 lanier_fec,die_area_um2,1.98913e+07
 lanier_fec,excepted_endpoints,19194
 lanier_fec,exceptions,18
-lanier_fec,hold_slack_ns,0.165371
+lanier_fec,hold_slack_ns,0.145114
 lanier_fec,max_delays_ns,178.51
 lanier_fec,period_ns,8.51
-lanier_fec,power_mw,192.182
-lanier_fec,setup_slack_ns,1.10249
+lanier_fec,power_mw,192.225
+lanier_fec,setup_slack_ns,0.974627
 lanier_fec,synth_cells,31692
 lanier_fec,timed_endpoints,67828
-lanier_fec,wire_length_um,6.03548e+06
+lanier_fec,wire_length_um,6.0257e+06
