@@ -306,7 +306,7 @@ for them showed. Each names the record in ``runs/`` that settles it.
      - The flat run reads each corner's extraction of both levels, runs at
        typical too, checks slew and load, and gives the worst setup and
        hold through the partitions' ports.
-     - Flat hold at fast +0.045 ns overall and +0.306 ns across the ports,
+     - Flat hold at fast +0.045 ns overall and +0.345 ns across the ports,
        no pin over a slew or load limit in nine runs (record 16).
    * - E3
      - The top's DRC ran the kit's main rules only.
@@ -349,10 +349,20 @@ for them showed. Each names the record in ``runs/`` that settles it.
        notes, section Known limits.
    * - E7
      - After its last repair the top's finish stage warns that switching
-       neighbours could put 35 SRAM inputs over their slew limit, such as
-       ``A_ADDR[3]`` of FIFO slice 1 at 0.474 ns where the repair aims under
-       0.357 ns. No check of the project or of sign-off analyses coupling.
+       neighbours could put 30 inputs of blocks over their slew limit, such
+       as ``B_ADDR[2]`` of FIFO slice 2 at 0.485 ns where the repair aims
+       under 0.357 ns (commit 7481cbc). No check of the project or of
+       sign-off analyses coupling.
      - Low
      - None. Signal integrity is not analysed; the warning is recorded.
      - ``build/lanier_fec/6_finish.log``; listed in the integration notes,
        section Known limits.
+   * - E8
+     - The top laid out again on the new views had two VDD hot spots on the
+       flat IR map, in the egress corner below the notch (0.84 and 0.81 mV
+       over their surroundings, margin 0.75 mV): the clock-tree stage had
+       set a chain of twelve balancing buffers over one or two strap pairs.
+     - Medium
+     - Each clock buffer takes the nearest strap pair within two pitches
+       with no other clock buffer within 10 um along it.
+     - Hot-spot listing of the release run (record 17).

@@ -12,10 +12,11 @@ and protocols are specified in Lanier-FEC interfaces, and the reasons for the
 floorplan and the budgets are in the Lanier-FEC plan.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-the layout is the one of commit 96e839c, whose layout inputs last changed in
-commit 53dc1a8. Its sign-off of both levels and the project's own checks are
-the release run (record 15). The figures will change with a new layout, so
-each sits in a table of its own.
+the layout is the one of commit 7481cbc, where its layout inputs last changed.
+The partition's layout is that of release 1.0, and the top was laid out again
+on the partition's new views. Its sign-off of both levels and the project's
+own checks are the release run (record 17). The figures will change with a new
+layout, so each sits in a table of its own.
 
 Hand-off
 ========
@@ -47,27 +48,54 @@ not.
      - Each file with its SHA-256, the script and log of the run that made
        it, and the last commit that changed that run's inputs.
 
-Each Liberty and SPEF view is written in a session of its own with only its
-corner loaded. With several corners in one session the fast model would take
-the slow clock-to-output times and hide hold misses at your level. The
-Liberty views are written from constraints without the ports' driving cells,
-so your drivers are counted once.
+Each level's routed layout is extracted once for each corner by the flow's
+extraction stage, slow on the maximum RC, fast on the minimum and typical on
+the nominal. That one extraction is the corner's hand-off SPEF, the
+parasitics of the corner's Liberty view and those of the flat timing across
+both levels. The ``Parasitics`` section of the ``MANIFEST`` names the
+extraction and the rules of each corner with their SHA-256.
 
-The parasitics are extracted from the routed database with the kit's
-reference rules at typical. The kit gives these rules at one corner only, so
-the slow and fast rules are the reference scaled, value by value, by the
-ratio of the kit's max or min rules to its nominal ones. The factors run from
-1.01 to 1.36 at slow (1.17 in the median) and from 0.64 to 0.99 at fast
-(0.84). Slow has the maximum RC, fast the minimum.
+The kit gives OpenRCX rules for one corner only, its reference rules, and
+the typical extraction uses them as they are. The slow and fast rules are the
+reference scaled, value by value, by the ratio of the kit's ``max`` or
+``min`` rules to its ``nom`` rules. The extraction stage prints the spread of
+those ratios:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - Resistance over nominal
+     - Capacitance over nominal
+   * - slow
+     - median 1.170, 1.167 to 1.364
+     - median 1.119, 1.007 to 1.216
+   * - fast
+     - median 0.830, 0.636 to 0.833
+     - median 0.868, 0.807 to 0.987
+
+The top's finish stage repairs slew, load and hold against the same slow and
+fast rules. It then buffers, beside its pin, each SRAM input whose slew is
+still over 0.506 ns, the SRAM's tightest input limit less a 15% margin.
+
+Each Liberty view is written in a session of its own with only its corner
+loaded. With several corners in one session the fast model would take the
+slow clock-to-output times and hide hold misses at your level. The Liberty
+views are written from constraints without the ports' driving cells, so your
+drivers are counted once.
 
 The SDC of a mode is the level's constraints read in that mode on the slow
-parasitics and written back. Port budgets are written with a reference pin,
-a register whose clock arrives at the mean arrival (see `Port timing`_).
-The ``func`` and ``mbist`` files are identical, because the constraints
-treat the two modes alike.
+corner's extraction and written back. Port budgets are written with a
+reference pin, a register whose clock arrives at the mean arrival (see
+`Port timing`_). The ``func`` and ``mbist`` files are identical, because the
+constraints treat the two modes alike.
 
-The sessions time ``func`` mode on the views they write. For the top, each
-partition is timed by its Liberty view.
+The extraction stage times ``func`` mode on each corner's extraction. For the
+top, each partition is timed by its Liberty view of the same corner.
+``make flat-timing`` times both levels flat on the same extractions, checks
+every pin against its slew and load limits, and reports the worst setup and
+hold of the paths through the partitions' ports.
 
 .. list-table::
    :header-rows: 1
@@ -82,15 +110,22 @@ partition is timed by its Liberty view.
      - +2.917 / +0.127
      - +3.654 / +0.045
    * - ``lanier_fec``
-     - +0.959 / +0.604
-     - +2.627 / +0.302
-     - +3.477 / +0.239
+     - +0.843 / +0.737
+     - +2.638 / +0.378
+     - +3.435 / +0.243
+   * - Both levels flat
+     - +0.843 / +0.214
+     - +2.691 / +0.127
+     - +3.482 / +0.045
 
-These come from ``make handoff`` in the release run (record 15), with the
-logs in ``build/handoff/work``, and its ``MANIFEST`` names commit 53dc1a8
-for every file. Sign-off, which times both levels flat, read +1.085 ns of
-setup at slow and +0.141 ns of hold at fast for the top, and +0.997 ns and
-+0.061 ns for the partition (record 15).
+These come from the release run (record 17), with the logs in
+``build/LEVEL/extract_CORNER.log`` and ``build/checks/flat/lanier_fec``, and
+its ``MANIFEST`` names commit 7481cbc for every file. The flat runs found no
+pin over its slew or load limit, and the worst hold through a partition's
+port was +1.006 ns at slow, +0.588 ns at typical and +0.345 ns at fast.
+Sign-off, which times both levels flat on its own extraction, read
++0.975 ns of setup at slow and +0.145 ns of hold at fast for the top,
+and +0.997 ns and +0.061 ns for the partition (record 17).
 
 Outline and placement
 =====================
@@ -133,16 +168,17 @@ and holds the MAC and PCS.
      - West edge
 
 The outline comes from the top's floorplan stage (``make top``,
-``build/lanier_fec/1_floorplan.log``). The layout's DEF gives it as the die
-area, and the GDS draws it on the die-area layer of the kit's layer map
-(189/4) and holds no other shape inside the notch.
+``build/lanier_fec/1_floorplan.log``), which holds the die width at release
+1.0's and stops if the cells ever need a wider die. The layout's DEF gives it
+as the die area, and the GDS draws it on the die-area layer of the kit's layer
+map (189/4) and holds no other shape inside the notch.
 
 The core keeps a margin of 45.6 um along the east and west edges and
 45.36 um along the north and south edges, the notch edges included. Along
 the north and east edges and the notch the top's power grid ends at the edge
 of the core, so no supply metal comes closer to the notch than the margin.
 The project's geometry check found no TopMetal2 within 5 um of the notch
-(record 15).
+(record 17).
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +236,11 @@ read from the hand-off LEF.
    * - ``ing2_*``
      - West
      - Metal3
-     - y 3,392.34 to 3,580.50
+     - y 3,407.46 to 3,612.42
    * - ``ing3_*``
      - West
      - Metal3
-     - y 4,459.98 to 4,694.34
+     - y 4,486.86 to 4,684.26
    * - ``eg_tdata[73:0]``
      - South edge of the notch
      - Metal2
@@ -217,11 +253,11 @@ read from the hand-off LEF.
    * - ``apb_*``, ``pclk``, ``presetn``
      - West
      - Metal3
-     - y 1,477.98 to 1,550.22
+     - y 1,476.30 to 1,550.22
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - West
      - Metal3
-     - y 1,473.78 to 1,477.14
+     - y 1,473.78 to 1,480.50
    * - ``core_clk``
      - South
      - Metal2
@@ -229,15 +265,19 @@ read from the hand-off LEF.
    * - ``core_rst_n``
      - South
      - Metal2
-     - x 2,081.76
+     - x 2,068.32
    * - ``scan_en``, ``scan_in[8:0]``
      - South
      - Metal2
      - x 1,996.32 to 2,004.96
-   * - ``scan_out[8:0]``, ``test_mode``
+   * - ``test_mode``
      - South
      - Metal2
-     - x 2,484.96 to 2,494.56
+     - x 2,071.20
+   * - ``scan_out[8:0]``
+     - South
+     - Metal2
+     - x 2,486.88 to 2,494.56
    * - ``VDD``, ``VSS``
      - West
      - TopMetal2
@@ -270,43 +310,44 @@ included.
      - 8.51 ns
      - 50 ns
      - slow
-     - 3.192
-     - 0.371
-     - 2.883
+     - 3.206
+     - 0.446
+     - 2.917
    * - ``core_clk``
      - 8.51 ns
      - 50 ns
      - fast
-     - 1.552
-     - 0.283
-     - 1.295
+     - 1.402
+     - 0.273
+     - 1.194
    * - ``pclk``
      - 20 ns
      - 50 ns
      - slow / fast
-     - 1.341 / 0.653
-     - 0.170 / 0.080
+     - 1.944 / 0.864
+     - 0.216 / 0.099
      -
    * - ``tck``
      - 100 ns
      - 100 ns
      - slow / fast
-     - 1.239 / 0.581
-     - 0.139 / 0.066
+     - 1.173 / 0.565
+     - 0.121 / 0.059
      -
 
 The ``core_clk`` figures are measured flat over the top and the four
 partitions, 21,185 clock pins with the 48 SRAM clock pins, by
-``make flat-timing`` in the release run (record 15, reports in
-``build/checks/flat/lanier_fec``), and the mean is computed from the same
-report. The specification asks for an insertion of 5.1 ns at most and a skew
-of 0.7 ns at most. The ``pclk`` and ``tck`` figures come from the top's own
-finish report in the same run (``build/lanier_fec/reports/6_final.clock.rpt``,
-``make top``), which times the nominal extraction.
+``make flat-timing`` on each corner's extraction in the release run
+(record 17, reports in ``build/checks/flat/lanier_fec``), and the mean is
+computed from the same report. The specification asks for an insertion of
+5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and ``tck`` figures
+come from the top's own finish report in the same run
+(``build/lanier_fec/reports/6_final.clock.rpt``, ``make top``), which times
+the nominal extraction.
 
 Balance the MAC's ``core_clk`` tree to the mean, so that the registers on
-the egress stream see the clock 2.88 ns after the block's ``core_clk`` pin at
-the slow corner and 1.30 ns after it at the fast one. The egress port budgets
+the egress stream see the clock 2.92 ns after the block's ``core_clk`` pin at
+the slow corner and 1.19 ns after it at the fast one. The egress port budgets
 count from that mean, so any difference between the two trees comes off the
 3.0 ns budget on one side and off hold on the other. Do the same for the
 mappers on the ingress ports.
@@ -320,9 +361,9 @@ and from the pin to the capturing edge for an output. Every port has a
 minimum delay of 0 ns, so an input must stay stable until the clock edge,
 and an output may change from the edge on, which leaves hold on your side to
 your own clock and wire delays. The budgets apply at every corner. In the hand-off SDC each one is written with
-a reference pin: ``g_channel[1].u_egress_framer.word_data[8]`` for
-``core_clk``, ``u_cfg_sync.hold_stall_limit[46]`` for ``pclk`` and
-``u_jtag_tap.u_status_sync.q[8]`` for ``tck``.
+a reference pin: ``g_channel[2].u_ingress_framer.stall_limit[12]`` for
+``core_clk``, ``u_apb_regs.reg_source_pt[21]`` for ``pclk`` and
+``u_jtag_tap.dr_shift[10]`` for ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +472,13 @@ sources.
      - 763.80, 1,761.72, 2,759.64, 3,757.56, 4,755.48
 
 The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
-1.25 times the power of the virus workload. The block draws 191.0 mW over the
-sustained virus window (sign-off power of the release run, record 15, each
+1.25 times the power of the virus workload. The block draws 192.2 mW over the
+sustained virus window (sign-off power of the release run, record 17, each
 partition counted with its own run's 31.79 mW), so at 1.25 times that each
-rail carries about 199 mA through the taps. The flat IR run over both levels
-(``make flat-ir``, record 15) fed the grid at the taps alone and found the
-drops below. What is left of the 2% is yours for the chip grid between the
-supply and the taps, which also feeds the MAC.
+rail carries about 200 mA through the taps. The flat IR run over both
+levels (``make flat-ir``, record 17) fed the grid at the taps alone and found
+the drops below. What is left of the 2% is yours for the chip grid
+between the supply and the taps, which also feeds the MAC.
 
 .. list-table::
    :header-rows: 1
@@ -448,24 +489,26 @@ supply and the taps, which also feeds the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.371% (4.45 mV)
+     - 0.367% (4.40 mV)
      - 2% (24 mV)
-     - 1.629% (19.55 mV)
+     - 1.633% (19.60 mV)
    * - ``VSS``
-     - 0.358% (4.30 mV)
+     - 0.356% (4.27 mV)
      - 2% (24 mV)
-     - 1.642% (19.70 mV)
+     - 1.644% (19.73 mV)
 
 The worst drop of both rails lies in the egress corner under the notch, at
-a ``core_clk`` buffer and the FIFO's write register beside it, about 2.4 mm
-from the west edge. The grid carries extra straps beside the top's strongest
-clock buffers: a ``VDD`` strap at the rail ends of the strip, ``VSS`` straps
-around the strip's clock feed and a second strap pair along the column's
-east side. The hot-spot check of the same run found no tile more than
-0.75 mV over its surroundings on either rail. The block's planned shares,
-0.625% inside each partition and 1.375% in the top at 1.25 times the virus,
-add up to the whole 2%, but the drops measured there (0.141% and 0.273% on
-``VDD``) leave most of it free.
+``core_clk`` leaf buffers, 2.7 mm (``VDD``) and 3.6 mm (``VSS``) from the west
+edge. The grid carries extra straps beside the top's
+strongest clock buffers: a ``VDD`` strap at the rail ends of the strip,
+``VSS`` straps around the strip's clock feed and a second strap pair along
+the column's east side. The clock-tree stage sets each of the top's clock
+buffers over the nearest TopMetal1 strap pair, within two strap pitches, that
+has no other clock buffer within 10 um along it. The hot-spot check of the
+same run found no tile more than 0.75 mV over its surroundings on either rail.
+The block's planned shares, 0.625% inside each partition and
+1.375% in the top at 1.25 times the virus, add up to the whole 2%, but the
+drops measured there (0.141% and 0.275% on ``VDD``) leave most of it free.
 
 Test
 ====
@@ -540,7 +583,7 @@ Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Hold
 every SRAM disabled and bypasses the reset synchronizers. Shift with
 ``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,642 cycles
 to load the longest chain. The scan shift check on the final netlists
-(``make scan-check CHECK_STAGE=6_final``, record 15) shifted a marker through
+(``make scan-check CHECK_STAGE=6_final``, record 17) shifted a marker through
 all nine top chains and the four partition chains at these lengths.
 
 Memory BIST
@@ -589,20 +632,32 @@ Known limits
   ``flow/abstract_outline.py``), so the notch is free for routing. A placer
   that keeps macros' boxes apart still needs a placement blockage removed
   or an overlap allowed before the MAC goes into the notch.
-* The Liberty views of each corner are timed on the nominal extraction, while
-  the SPEF views follow the corner's RC. The slow view therefore sees less
-  wire delay than the slow SPEF, and the fast view more than the fast SPEF,
-  which makes it slightly optimistic for hold.
-* The slow and fast SPEF come from rules scaled from the kit's typical rules,
-  not from rules that the kit gives for those corners.
+* The slow and fast SPEF come from the kit's reference rules scaled by the
+  ratios of its ``max`` and ``min`` rules to its ``nom`` rules. The kit gives
+  no OpenRCX rules for those corners.
 * The ``pclk`` and ``tck`` clock figures are not from the flat run. They
   cover the top's registers at the nominal extraction.
 * IR drop was analysed statically, with ideal sources at the taps. Your
   grid's resistance up to the taps, and dynamic drop, are not included.
 * The GDS holds no metal or Activ density fill. Your chip's fill must cover
-  the block.
+  the block. No density rule was checked.
+* The top's sign-off DRC runs the kit's main rules, as the release bars do at
+  this size. The layout of this release also passed the kit's extra rules
+  once, in a run of its own (``make drc-extra``, record 16), with each
+  partition a black box there; the partition's own whole run checked it with
+  the same rules.
 * The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
   not provided, and ``tdo`` is driven low outside the shift states. Give it
   a tri-state pad if the board chains several devices.
+* Signal integrity (coupling) is not analysed. After its last repair the
+  top's finish stage warns that switching neighbours could put 30 macro
+  inputs of the top over their slew limit, such as ``B_ADDR[2]`` of FIFO
+  slice 2 at 0.485 ns where the repair aims under 0.357 ns
+  (``build/lanier_fec/6_finish.log``). Design review, section Findings of
+  release 1.1, records it as E7.
+* The platform's copy of the bank SRAM's Liberty views gives ``A_DOUT`` a
+  maximum capacitance of zero. The layout flow reads that copy, while
+  sign-off and the flat timing read the kit's, which gives 0.064 pF (Design
+  review, section Findings of release 1.1, E6).
 * Sign-off of both levels with the release bars is recorded in the release
-  run (record 15). The project's overview gives its result.
+  run (record 17). The project's overview gives its result.

@@ -107,10 +107,29 @@ floorplan stops if the cells ever need more; with a frozen width of
     the cells need a die 3912.48 um wide at 54% utilization, over the frozen 3800.16 um
 
 The top of commit 0626e01 has the 1.0 outline, 3,915.36 x 5,080.32 um with a
-notch of 1,305.12 x 1,693.44 um, at 54.0% utilization. Its finish buffered
-seven SRAM inputs (the worst at 0.581 ns before) and added 803 hold buffers
-(``build/lanier_fec/6_finish.log``). Its whole sign-off is given under
-`Sign-off of the rebuilt top`_.
+notch of 1,305.12 x 1,693.44 um, at 54.0% utilization. Its whole sign-off with
+``--record`` passed (2,079 s, setup +1.102 ns, hold +0.165 ns), and so did its
+DRC with the extra rules. But the project's hot-spot listing, run on it with
+that sign-off's power, found two on VDD in the egress corner below the notch::
+
+    ir hotspots: VDD (3270, 2830) um, egress corner under the notch, 4.54 mV (0.379%), 0.84 mV over 3.71 mV around, 800 um2
+    ir hotspots: VDD (2190, 3150) um, egress corner under the notch, 4.49 mV (0.374%), 0.81 mV over 3.69 mV around, 400 um2
+
+Within 20 um of the first stood twelve ``sg13g2_buf_8`` of one balancing
+chain of the clock tree (``clkbuf_13_5_0`` to ``clkbuf_20_6_0``), in 40 x
+16 um; at the second, the ``sg13g2_buf_16`` ``clkbuf_24_42_0`` 12 um from a
+leaf buffer. The clock-tree stage set every clock buffer over its nearest
+TopMetal1 strap pair, and the legalizer only spread those that chose the
+same one. Now each buffer takes the nearest pair within two strap pitches
+with no other clock buffer within 10 um along it, and else the nearest pair
+(commit 7481cbc). A scratch build, listed with the power table of the last
+sign-off (cells renamed since take their kind's mean), showed no hot spot on
+either rail; the release run (record 17) lists them with its own power.
+
+The top of commit 7481cbc keeps the outline. Its clock buffers moved 8.7 um
+on average, against 5.9 um before; its finish buffered six SRAM inputs and
+added 616 hold buffers (``build/lanier_fec/6_finish.log``). Its whole
+sign-off is given under `Sign-off of the rebuilt top`_.
 
 Flat timing
 -----------
@@ -120,8 +139,8 @@ both levels, at typical too, fails on any pin over its slew or load limit,
 and gives the worst setup and hold of the paths through the partitions'
 ports (clock pins left out). ``FLAT_NOMINAL=1`` repeats the nominal run of
 1.0. Each cell gives three runs: 1.0's layouts on the nominal extraction (as
-1.0 ran it), 1.0's layouts on the corner extractions, and 1.1's layouts on
-the corner extractions:
+1.0 ran it), 1.0's layouts on the corner extractions, and 1.1's layouts
+(commit 7481cbc) on the corner extractions:
 
 .. list-table::
    :header-rows: 1
@@ -132,50 +151,51 @@ the corner extractions:
      - Hold (ns)
      - Hold across the partitions' ports (ns)
    * - slow, ``func``
-     - +0.992 / +0.959 / +0.970
+     - +0.992 / +0.959 / +0.843
      - +0.188 / +0.214 / +0.214
-     - +0.909 / +0.948 / +0.828
+     - +0.909 / +0.948 / +1.006
    * - slow, ``shift``
-     - +4.241 / +4.218 / +4.215
+     - +4.241 / +4.218 / +4.208
      - +0.352 / +0.339 / +0.339
-     - +0.909 / +0.948 / +0.828
+     - +0.909 / +0.948 / +1.006
    * - slow, ``mbist``
-     - +0.992 / +0.959 / +0.970
+     - +0.992 / +0.959 / +0.843
      - +0.188 / +0.214 / +0.214
-     - +0.909 / +0.948 / +0.828
+     - +0.909 / +0.948 / +1.006
    * - typical, ``func``
-     - +2.670 / +2.670 / +2.653
+     - +2.670 / +2.670 / +2.691
      - +0.127 / +0.127 / +0.127
-     - +0.586 / +0.586 / +0.497
+     - +0.586 / +0.586 / +0.588
    * - typical, ``shift``
      - +4.402 / +4.402 / +4.395
      - +0.201 / +0.201 / +0.201
-     - +0.586 / +0.586 / +0.497
+     - +0.586 / +0.586 / +0.588
    * - typical, ``mbist``
-     - +2.670 / +2.670 / +2.653
+     - +2.670 / +2.670 / +2.691
      - +0.127 / +0.127 / +0.127
-     - +0.586 / +0.586 / +0.497
+     - +0.586 / +0.586 / +0.588
    * - fast, ``func``
-     - +3.474 / +3.507 / +3.458
+     - +3.474 / +3.507 / +3.482
      - +0.074 / +0.045 / +0.045
-     - +0.356 / +0.327 / +0.306
+     - +0.356 / +0.327 / +0.345
    * - fast, ``shift``
-     - +4.489 / +4.505 / +4.503
+     - +4.489 / +4.505 / +4.504
      - +0.113 / +0.116 / +0.116
-     - +0.356 / +0.327 / +0.306
+     - +0.356 / +0.327 / +0.345
    * - fast, ``mbist``
-     - +3.474 / +3.507 / +3.458
+     - +3.474 / +3.507 / +3.482
      - +0.074 / +0.045 / +0.045
-     - +0.356 / +0.327 / +0.306
+     - +0.356 / +0.327 / +0.345
 
-The worst hold in every corner lies inside a partition, and at fast it fell
+The worst hold of ``func`` lies inside a partition at every corner (from
+``u_reset_sync.held`` to ``u_window_ctrl.in_esi[14]``), and at fast it fell
 from +0.074 to +0.045 ns on the minimum RC; the partition's own sign-off,
 whose fast extraction scales the capacitance alone, reads +0.061 ns. The
 worst hold across a partition's port at fast, which 1.0 did not measure, is
-+0.306 ns in 1.1, from ``scan_in[2]`` to a scan input in ``u_channel1``
-(``build/checks/flat/lanier_fec/fast_func.boundary.rpt``). Insertion and skew of the
-core clock at slow were 3.192 / 3.359 / 3.229 ns and 0.371 / 0.423 / 0.462 ns,
-within 5.1 and 0.7 ns.
++0.345 ns in 1.1, from ``scan_in[3]`` to a scan input in ``u_channel1``
+(``build/checks/flat/lanier_fec/fast_func.boundary.rpt``). Insertion and skew
+of the core clock at slow were 3.192 / 3.359 / 3.206 ns and 0.371 / 0.423 /
+0.446 ns, within 5.1 and 0.7 ns.
 
 The first run with the slew and load check flagged 1,024 read-data pins of
 the banks: the platform's copy of the bank's Liberty views gives
@@ -189,76 +209,90 @@ of the nine runs, in 1.0's layouts or 1.1's.
 Sign-off of the rebuilt top
 ---------------------------
 
-A whole sign-off of the top of commit 0626e01, with ``--record``, passed
-(``signoff run signoff/lanier_fec.toml -j 6 --record``, 2,079 s)::
+A whole sign-off of the top of commit 7481cbc, with ``--record``, passed
+(``signoff run signoff/lanier_fec.toml -j 6 --record``, 1,964 s)::
 
     SIGNOFF PASS lanier_fec: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Its figures went into ``runs/signoff.csv`` (commit 9ab059d), beside those of
-release 1.0's reference run:
+Its figures went into ``runs/signoff.csv`` (commit 6fdf4df), beside those of
+release 1.0's reference run and of the run of commit 0626e01 before the
+clock buffers were spread:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Before (``runs/signoff.csv`` of 1.0)
-     - This run
+     - 1.0 (``runs/signoff.csv``)
+     - 0626e01
+     - 7481cbc
    * - Setup slack, slow corner
      - +1.235 ns
      - +1.102 ns
+     - +0.975 ns
    * - Hold slack, fast corner
      - +0.118 ns
      - +0.165 ns
+     - +0.145 ns
    * - Synthesized cells
      - 32,417
+     - 31,692
      - 31,692
    * - Cell area
      - 896,270 um2
      - 887,463 um2
+     - 885,984 um2
    * - Power over the sustained virus window
      - 190.7 mW
+     - 192.2 mW
      - 192.2 mW
    * - Wire length
      - 5.98 m
      - 6.04 m
-   * - IR drop, VDD / VSS
+     - 6.03 m
+   * - IR drop, VDD / VSS (limit 1.1%)
      -
-     - 0.175% / 0.162% (limit 1.1%)
+     - 0.175% / 0.162%
+     - 0.171% / 0.162%
    * - Electrical (slew, load, fanout)
      -
      - 28 of 28
+     - 28 of 28
 
 The die area is 19,891,282 um2, as in 1.0. The mutants were 26 of 30 and 16
-of 20, coverage 99.2% of lines and 99.1% of branches. An earlier whole run of
-the top of commit f5c1ae1, before the outline was frozen, had passed every
-check too but ``record``, on its 31,692 synthesized cells against the
-recorded 32,417.
+of 20, coverage 99.2% of lines and 99.1% of branches. On that run's power,
+``make ir-hotspots`` found no hot spot on either rail (worst tile 4.40 mV on
+VDD, 4.27 mV on VSS; excess at the 99.9th percentile 0.44 and 0.43 mV).
+Earlier whole runs of the top of commit f5c1ae1, before the outline was
+frozen, passed every check but ``record`` (31,692 synthesized cells against
+the recorded 32,417) and then, with ``--record``, every check.
 
 The top's DRC with the extra rules
 ----------------------------------
 
 The top's sign-off runs the kit's main rules only (``[decks] extra_rules =
 false``), and the release bars leave the extra rules out at its size. The
-top's layout was checked once with both, by the drc check alone with a copy
-of the top's configuration that sets ``extra_rules = true`` (now ``make
-drc-extra``), on 8 cores, on a frozen copy of the layout of commit 0626e01::
+top's layout was checked with both by the drc check alone, with a copy of
+the top's configuration that sets ``extra_rules = true`` (now ``make
+drc-extra``), on 8 cores, on a frozen copy of the layout. On the layout of
+commit 7481cbc::
 
-    PASS  drc          3 of 3 items passed, 3627 s
+    PASS  drc          3 of 3 items passed, 3826 s
             note: black boxes, not checked inside: fec_channel (passed in build/signoff/fec_channel/report.json)
             note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
             note: density was not checked
 
 It ran 862 KLayout rules, against 590 in the main-rules run of the top's
-whole sign-off, and found no marker. It took 1:00:32 of wall time, and the
-sign-off process peaked at 10.1 GB, with up to three KLayout processes of
-2.4 to 7.5 GB beside it. The partition inside is a black box here; the
-partition's own whole run without the release bars ran the same 862 rules
-and passed. The release run's top (record 17) has a DEF byte for byte equal
-to the one checked (SHA-256 198d8201...).
+whole sign-off, and found no marker; the GDS held every shape and cell of
+the database. It took 1:03:51 of wall time while another sign-off run shared
+the machine, and the sign-off process peaked at 10.3 GB, with up to three
+KLayout processes of 2.4 to 7.5 GB beside it. The partition inside is a
+black box here; the partition's own whole run without the release bars ran
+the same 862 rules on its GDS and passed. The release run's top (record 17)
+has a DEF byte for byte equal to the one checked (SHA-256 3514b6f1...).
 
-A first attempt on the layout of commit f5c1ae1 also passed, in 3,581 s,
-before the outline was frozen; that layout was then replaced.
+The same run had passed twice before on layouts that were then replaced:
+commit f5c1ae1 (3,581 s) and commit 0626e01 (3,627 s).
 
 Release 1.0 rebuilt
 -------------------
