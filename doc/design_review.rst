@@ -366,3 +366,15 @@ for them showed. Each names the record in ``runs/`` that settles it.
      - Each clock buffer takes the nearest strap pair within two pitches
        with no other clock buffer within 10 um along it.
      - Hot-spot listing of the release run (record 17).
+   * - E9
+     - The top's pins are placed within their edge regions from the
+       netlist. The new synthesis moved 378 of the 564 pins of release 1.0
+       along their edges, ``test_mode`` by 423 um and the ``ing2_*`` and
+       ``ing3_*`` controls by up to 196 um. The egress pins on the notch
+       did not move.
+     - Medium
+     - None in 1.1. The integration notes give the change and the 1.1
+       spans; freezing the pins, as the outline now is, would lay the top
+       out again.
+     - Comparison of the 1.0 and 1.1 hand-off LEFs (record 17). Listed in
+       the README as open.

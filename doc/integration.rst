@@ -217,6 +217,13 @@ inside its edges. Every input expects a driver no weaker than
 ``sg13g2_buf_4`` and every output is sized for a load of 10 fF. The spans are
 read from the hand-off LEF.
 
+The floorplan places the pins within their edge regions from the netlist, so
+the new synthesis of release 1.1 moved them. Against the 1.0 LEF, 378 of the
+564 pins moved along their edges: the ingress, APB, JTAG, reset and scan
+pins, most by a few microns and the ``ing2_*`` and ``ing3_*`` controls by up
+to 196 um, ``test_mode`` by 423 um. The 148 egress pins on the notch and the
+outline did not move. Take the pins from the 1.1 LEF.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 22 12 36

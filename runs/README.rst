@@ -193,13 +193,31 @@ are ideal. A record of each numbered run is in this folder.
      - 892,817
    * - 16
      - top
-     - whole sign-off on the corner views, frozen outline, SIGNOFF PASS
-     - +1.102
+     - whole sign-off, spread clock buffers (7481cbc), SIGNOFF PASS
+     - +0.975
      - 0
-     - +0.165
-     - 85, cleared
+     - +0.145
+     - 95, cleared
      - 0 (extra rules too)
-     - 887,463
+     - 885,984
+   * - 17
+     - partition
+     - release run 1.1, clean clone, SIGNOFF PASS
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 464,394
+   * - 17
+     - top
+     - release run 1.1, clean clone, SIGNOFF PASS
+     - +0.975
+     - 0
+     - +0.145
+     - 95, cleared
+     - 0
+     - 885,984
 
 RTL freeze
 ==========
