@@ -29,6 +29,11 @@ surroundings), after 2,514 s; ``make checks`` stopped there, so the memory
 BIST through the TAP did not run in it. The clock-tree stage now spreads the
 clock buffers (commit 7481cbc, record 16), and this second clean run passed.
 
+The continuous integration command (``.ci/run``) passed in a clean clone of
+commit 6fdf4df with an empty home folder in 842 s, while other runs shared
+the machine (``ci: passed in 841 s``). It had passed on commit 9ab059d too,
+in 900 s.
+
 Sign-off figures
 ----------------
 

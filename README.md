@@ -110,7 +110,7 @@ Open, and known limits that no check covers:
 | Command | What it does |
 |---|---|
 | `make` | Synthesis, layout and hand-off of both levels, in about ten minutes on 8 threads |
-| `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (670 s in a clean clone of commit 16da245, with an empty home folder) |
+| `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (842 s in a clean clone of commit 6fdf4df, with an empty home folder) |
 | `make signoff` | Every level from a clean build through the sign-off command, then the project's own checks (`make checks`: scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | GDS, LEF, Liberty of each corner, final netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff/`, with a manifest naming each file's run and commit and each corner's extraction |
 | `make drc-extra` | The top's DRC with the kit's extra rules too, in a run of its own (about an hour on 8 cores) |
