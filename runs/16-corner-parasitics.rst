@@ -297,14 +297,13 @@ commit f5c1ae1 (3,581 s) and commit 0626e01 (3,627 s).
 Release 1.0 rebuilt
 -------------------
 
-Release 1.0 stays buildable from its commit. A worktree of tag ``v1.0``
-(commit 96e839c) with its own ``build`` link ran ``make all THREADS=4`` in
-269 s. Its hand-off matched the release run's manifest (record 15) where
+Release 1.0 stays buildable from its commit. A worktree of commit 96e839c
+with its own ``build`` link ran ``make all THREADS=4`` in 269 s. Its hand-off matched the release run's manifest (record 15) where
 that names a checksum: ``lanier_fec.lef`` 961e4d0e...714b,
 ``lanier_fec_func.sdc`` ee4cf966...b152 and ``fec_channel_fast.spef``
 add64b29...2645. To rebuild it::
 
-    git worktree add ../lanier-fec-1.0 v1.0
+    git worktree add ../lanier-fec-1.0 96e839c
     cd ../lanier-fec-1.0
     mkdir -p /var/cache/lanier-fec/build-1.0 && ln -s /var/cache/lanier-fec/build-1.0 build
     make all THREADS=8

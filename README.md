@@ -22,7 +22,7 @@ band and the egress corner, and the signal pins on the edges. The partition's ow
 from a clean clone of commit 6fdf4df, the partition and the top each ended SIGNOFF PASS under
 the release bars, and every one of the project's own checks passed (record 17). Later commits
 change only documents and records. The RTL is frozen at commit db97099 (see `runs/`). Release
-1.0 is commit 96e839c (tag `v1.0`); record 16 says how to rebuild it.
+1.0 is commit 96e839c; record 16 says how to rebuild it.
 
 Changes since 1.0 (records 16 and 17):
 
