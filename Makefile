@@ -117,7 +117,7 @@ $(T)/synth/synth.v: $(PARTITION_LIB) $(call src,$(TOP_FILES) $(TOP_SDC) tools/sy
 
 floorplan-top: $(T)/1_floorplan.odb $(T)/floorplan.png
 
-$(T)/1_floorplan.odb: $(T)/synth/synth.v $(PARTITION_LEF) $(call src,flow/top_floorplan.tcl flow/$(TOP)/config.tcl $(FLOW_COMMON))
+$(T)/1_floorplan.odb: $(T)/synth/synth.v $(PARTITION_LEF) $(call src,flow/top_floorplan.tcl flow/$(TOP)/config.tcl flow/$(TOP)/pins.txt $(FLOW_COMMON))
 	$(call layout,flow/top_floorplan.tcl,$(TOP),$(T),$<,$(TOP_SDC),$(T)/1_floorplan.log)
 	@grep -E "^floorplan:" $(T)/1_floorplan.log
 
@@ -279,7 +279,8 @@ FLAT_PARTITION_DIR ?= $(P)
 FLAT_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
 
 .PHONY: checks scan-check scan-check-partition scan-check-top xprop geometry-top-place geometry-top \
-	flat-timing flat-timing-partition boundary-arcs boundary-arcs-fails flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails
+	flat-timing flat-timing-partition boundary-arcs boundary-arcs-fails flat-ir flat-ir-fails ir-hotspots ir-hotspots-fails \
+	pin-file-fails
 
 checks: scan-check xprop geometry-top flat-timing flat-ir ir-hotspots bist-tap bist-tap-fault
 
@@ -470,6 +471,20 @@ ir-hotspots-fails:
 	  fi; \
 	  grep -E '^ir hotspots: FAIL, (unparsed line|cannot read)' $(HOTSPOT_FAILS)/$$rail.log || exit 1; \
 	done
+
+# Check that a pin file without the line of one port stops the top floorplan
+PIN_FILE_FAILS := $(CHECKS)/pin_file_fails
+PIN_FILE_DROPPED := tdo
+
+pin-file-fails: $(T)/synth/synth.v $(PARTITION_LEF)
+	rm -rf $(PIN_FILE_FAILS) && mkdir -p $(PIN_FILE_FAILS)
+	grep -v '^$(PIN_FILE_DROPPED) ' flow/$(TOP)/pins.txt > $(PIN_FILE_FAILS)/pins.txt
+	test $$(wc -l < $(PIN_FILE_FAILS)/pins.txt) -eq $$(( $$(wc -l < flow/$(TOP)/pins.txt) - 1 ))
+	@export FLOW_PIN_FILE=$(abspath $(PIN_FILE_FAILS)/pins.txt); \
+	if ( $(call layout,flow/top_floorplan.tcl,$(TOP),$(PIN_FILE_FAILS),$<,$(TOP_SDC),$(PIN_FILE_FAILS)/floorplan.log) ) > /dev/null; then \
+	  echo "pin file: the floorplan passed without a line for $(PIN_FILE_DROPPED)"; exit 1; \
+	fi; \
+	grep -E 'has no line for port $(PIN_FILE_DROPPED)$$' $(PIN_FILE_FAILS)/floorplan.log
 
 # Continuous integration, about 15 minutes on 15 cores
 ci: tools-check model

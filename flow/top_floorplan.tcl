@@ -248,72 +248,145 @@ foreach {partition pattern} $strip_cells {
   puts [format "configuration of %s: %d registers from %.1f to %.1f um" $partition $fenced $low $high]
 }
 
-# Place the egress pins on the notch's inner edges.
-# They are spread evenly along the south edge of the notch first, then its west edge. The
-# router counts the notch as an obstruction and a pin that touches it as a short, so each pin
-# stands one metal spacing inside the notch edge.
-set egress {}
-foreach pattern $notch_pins {
-  foreach port [get_ports $pattern] {
-    lappend egress [get_full_name $port]
+# Place the pins from the pin file, else by edge
+if {[info exists pin_file]} {
+  # Read the pin file
+  set tech [$db getTech]
+  set pins [dict create]
+  set file [open $pin_file]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2] ||
+        [$tech findLayer $layer] eq "NULL" ||
+        [lsearch -not [lmap value [list $x1 $y1 $x2 $y2] {string is double -strict $value}] 1] >= 0} {
+      error "$pin_file:$number: unparsed line: $line"
+    }
+    if {[dict exists $pins $name]} {
+      error "$pin_file:$number: port $name appears twice"
+    }
+    dict set pins $name [list $layer $x1 $y1 $x2 $y2]
   }
-}
-set egress [lsort -dictionary $egress]
-set notch_pin_inset 0.22
-set half [expr {([llength $egress] + 1) / 2}]
-set south_step [expr {($notch_width - 40.0) / $half}]
-set west_step [expr {($notch_height - 40.0) / ([llength $egress] - $half)}]
-set index 0
-foreach name $egress {
-  if {$index < $half} {
-    set x [expr {$notch_x + 20.0 + ($index + 0.5) * $south_step}]
-    set x [expr {round($x / 0.48) * 0.48}]
-    place_pin -pin_name $name -layer $pin_layer_vertical -pin_size {0.2 0.72} \
-      -location [list $x [expr {$notch_y - 0.36 - $notch_pin_inset}]]
-  } else {
-    set y [expr {$notch_y + 20.0 + ($index - $half + 0.5) * $west_step}]
-    set y [expr {round($y / 0.42) * 0.42}]
-    place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size {0.72 0.2} \
-      -location [list [expr {$notch_x - 0.36 - $notch_pin_inset}] $y]
-  }
-  incr index
-}
+  close $file
+  puts [format "floorplan: %d pins in %s" [dict size $pins] $pin_file]
 
-# Place the other pins on the south and west edges.
-# Channels 2 and 3 enter beside their partitions, channels 0 and 1 on the south edge near the
-# southwest corner, APB and JTAG beside the channel between u_channel0 and u_channel1.
-proc ports_of {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+  # Stop on a port that the pin file leaves out
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $pins [$bterm getName]]} {
+      lappend missing [$bterm getName]
     }
   }
-  return $names
-}
-proc partition_span {name} {
-  global block dbu
-  set box [[$block findInst $name] getBBox]
-  list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
-}
-lassign [partition_span u_channel2] low high
-set_io_pin_constraint -pin_names [ports_of {ing2_*}] -region left:$low-$high
-lassign [partition_span u_channel3] low high
-set_io_pin_constraint -pin_names [ports_of {ing3_*}] -region left:$low-$high
-lassign [partition_span u_channel0] channel_low
-set_io_pin_constraint -pin_names [ports_of {apb_* pclk presetn tck trst_n tms tdi tdo}] \
-  -region left:[expr {$channel_low - 250}]-[expr {$channel_low + 250}]
-set_io_pin_constraint -pin_names [ports_of {ing1_*}] -region bottom:$strip_west-$strip_middle
-set_io_pin_constraint -pin_names [ports_of {ing0_*}] -region bottom:$strip_middle-$strip_east
+  if {[llength $missing]} {
+    error "the pin file $pin_file has no line for port [join [lsort -dictionary $missing] {, }]"
+  }
 
-# Bring the core clock, its reset and the scan ports in just east of the column.
-# The partitions take them on their east edges and most of the top's registers lie east of
-# the column. Under the column the margin is a corridor for the nets that cross it.
-set clock_entry [expr {$column_right + $macro_keepout}]
-set_io_pin_constraint -pin_names [ports_of {core_clk}] -region bottom:$clock_entry-[expr {$clock_entry + 100}]
-set_io_pin_constraint -pin_names [ports_of {core_rst_n scan_* test_mode}] \
-  -region bottom:[expr {$clock_entry + 100}]-[expr {$clock_entry + 600}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+  # Place every pin where the file puts it.
+  # place_pin takes the centre and the size, so each pin is read back and must match the
+  # file's box to the database unit.
+  dict for {name shape} $pins {
+    lassign $shape layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      puts "floorplan: $name of the pin file is no port of the netlist, skipped"
+      continue
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set placed {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend placed [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set wanted [list [concat $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]]
+    if {$placed ne $wanted} {
+      error "pin $name placed as $placed, the pin file gives $wanted"
+    }
+  }
+
+  # Give the edge pins the status that release 1.1's placer left them.
+  # The file holds every pin, whatever its status, and release 1.1's netlist then rebuilds
+  # release 1.1's layout byte for byte.
+  foreach bterm [$block getBTerms] {
+    if {![regexp [join [lmap pattern $notch_pins {string map {* .*} ^$pattern$}] |] [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus PLACED
+      }
+    }
+  }
+} else {
+  # Place the egress pins on the notch's inner edges.
+  # They are spread evenly along the south edge of the notch first, then its west edge. The
+  # router counts the notch as an obstruction and a pin that touches it as a short, so each pin
+  # stands one metal spacing inside the notch edge.
+  set egress {}
+  foreach pattern $notch_pins {
+    foreach port [get_ports $pattern] {
+      lappend egress [get_full_name $port]
+    }
+  }
+  set egress [lsort -dictionary $egress]
+  set notch_pin_inset 0.22
+  set half [expr {([llength $egress] + 1) / 2}]
+  set south_step [expr {($notch_width - 40.0) / $half}]
+  set west_step [expr {($notch_height - 40.0) / ([llength $egress] - $half)}]
+  set index 0
+  foreach name $egress {
+    if {$index < $half} {
+      set x [expr {$notch_x + 20.0 + ($index + 0.5) * $south_step}]
+      set x [expr {round($x / 0.48) * 0.48}]
+      place_pin -pin_name $name -layer $pin_layer_vertical -pin_size {0.2 0.72} \
+        -location [list $x [expr {$notch_y - 0.36 - $notch_pin_inset}]]
+    } else {
+      set y [expr {$notch_y + 20.0 + ($index - $half + 0.5) * $west_step}]
+      set y [expr {round($y / 0.42) * 0.42}]
+      place_pin -pin_name $name -layer $pin_layer_horizontal -pin_size {0.72 0.2} \
+        -location [list [expr {$notch_x - 0.36 - $notch_pin_inset}] $y]
+    }
+    incr index
+  }
+
+  # Place the other pins on the south and west edges.
+  # Channels 2 and 3 enter beside their partitions, channels 0 and 1 on the south edge near the
+  # southwest corner, APB and JTAG beside the channel between u_channel0 and u_channel1.
+  proc ports_of {patterns} {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    return $names
+  }
+  proc partition_span {name} {
+    global block dbu
+    set box [[$block findInst $name] getBBox]
+    list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+  }
+  lassign [partition_span u_channel2] low high
+  set_io_pin_constraint -pin_names [ports_of {ing2_*}] -region left:$low-$high
+  lassign [partition_span u_channel3] low high
+  set_io_pin_constraint -pin_names [ports_of {ing3_*}] -region left:$low-$high
+  lassign [partition_span u_channel0] channel_low
+  set_io_pin_constraint -pin_names [ports_of {apb_* pclk presetn tck trst_n tms tdi tdo}] \
+    -region left:[expr {$channel_low - 250}]-[expr {$channel_low + 250}]
+  set_io_pin_constraint -pin_names [ports_of {ing1_*}] -region bottom:$strip_west-$strip_middle
+  set_io_pin_constraint -pin_names [ports_of {ing0_*}] -region bottom:$strip_middle-$strip_east
+
+  # Bring the core clock, its reset and the scan ports in just east of the column.
+  # The partitions take them on their east edges and most of the top's registers lie east of
+  # the column. Under the column the margin is a corridor for the nets that cross it.
+  set clock_entry [expr {$column_right + $macro_keepout}]
+  set_io_pin_constraint -pin_names [ports_of {core_clk}] -region bottom:$clock_entry-[expr {$clock_entry + 100}]
+  set_io_pin_constraint -pin_names [ports_of {core_rst_n scan_* test_mode}] \
+    -region bottom:[expr {$clock_entry + 100}]-[expr {$clock_entry + 600}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+}
 
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

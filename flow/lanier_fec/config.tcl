@@ -50,8 +50,17 @@ set macro_keepout 10.08
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# Pins.
+# Every port takes the place that the pin file gives it, written from the abstract of release
+# 1.1, so that a new synthesis moves no pin. FLOW_PIN_FILE names another file. Without a pin
+# file the pins are placed by edge as below.
+set pin_file $flow_dir/$level/pins.txt
+if {[info exists ::env(FLOW_PIN_FILE)]} {
+  set pin_file $::env(FLOW_PIN_FILE)
+}
+
 # Pins, by edge
-set west_pins {ing2_* ing3_* apb_* pclk presetn tck trst_n tms tdi tdo}
+set west_pins {ing2_* ing3_* apb_* pclk presetn tck trst_n tms tdi tdo tdo_oe}
 set south_pins {ing0_* ing1_* core_clk core_rst_n scan_* test_mode}
 set notch_pins {eg_*}
 
@@ -122,3 +131,4 @@ set scan_twins {
 
 # Placement
 set place_density 0.60
+
