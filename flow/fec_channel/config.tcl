@@ -50,3 +50,19 @@ set scan_twins {
 
 # Placement
 set place_density 0.60
+
+# Spare cells.
+# Release 1.1 holds 26,806 logic cells without fill, so 22 groups of 12 cells give 1%. Sixteen
+# groups stand over the MAC array and three along each bank row's pin edge.
+set spare_mix {
+  sg13g2_dfrbpq_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_buf_2 1
+}
+set spare_sites {
+  520 400  700 400  880 400  1060 400
+  520 580  700 580  880 580  1060 580
+  520 760  700 760  880 760  1060 760
+  520 920  700 920  880 920  1060 920
+  270 212  820 212  1370 212
+  270 1002  820 1002  1370 1002
+}

@@ -132,3 +132,22 @@ set scan_twins {
 # Placement
 set place_density 0.60
 
+# Spare cells.
+# Release 1.1 holds 49,233 logic cells without fill and partitions, so 41 groups of 12 cells
+# give 1%. Eight groups stand in the strip beside the framers, five at the corridor mouths on
+# the band's west edge, eleven in the band's logic, three beside the JTAG TAP, four beside
+# the APB registers and ten around the egress FIFO below the notch.
+set spare_mix {
+  sg13g2_dfrbpq_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_mux2_1 1 sg13g2_a22oi_1 1 sg13g2_buf_2 1
+}
+set spare_sites {
+  140 200  140 450  140 2150  140 2450  140 3300  140 3600  140 4550  140 4900
+  1945 120  1945 1285  1945 2540  1945 3795  1945 4900
+  2250 1950  2450 2100  2350 2300  2450 2500  2250 2550  2350 2750
+  2250 2950  2400 3150  2200 3300  2500 3300  2050 3250
+  1980 2270  2130 2240  2060 2340
+  1950 2600  2150 2650  1950 2900  2150 2850
+  2350 3050  2700 2700  3000 2750  3300 2750  3650 2750
+  2700 3240  3100 3240  3500 3240  3800 3240  2550 2600
+}
