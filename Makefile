@@ -14,13 +14,17 @@ FIFO := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 sram_lef = $(foreach m,$(1),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(m).lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-PARTITION_FILES ?= $(call design_files,designs/$(PARTITION).json)
-TOP_FILES ?= $(call design_files,design.json)
+
+# Sources of the design and its tests: the frozen tree, or the ECO's patched copy of it
+SRC ?=
+S := $(if $(SRC),$(SRC)/)
+PARTITION_FILES ?= $(call design_files,$(S)designs/$(PARTITION).json)
+TOP_FILES ?= $(call design_files,$(S)design.json)
 
 P := $(BUILD)/$(PARTITION)
 T := $(BUILD)/$(TOP)
-PARTITION_SDC := constraints/$(PARTITION).sdc
-TOP_SDC := constraints/$(TOP).sdc
+PARTITION_SDC := $(S)constraints/$(PARTITION).sdc
+TOP_SDC := $(S)constraints/$(TOP).sdc
 FLOW_COMMON := flow/common.tcl
 
 # Content stamps of committed inputs
@@ -46,7 +50,7 @@ PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff drc-extra clean
 
-all: partition top handoff
+all: partition top handoff eco
 
 # Partition
 synth-partition: $(P)/synth/synth.v
@@ -79,8 +83,17 @@ $(P)/4_cts.odb: $(P)/3_place.odb $(call src,flow/cts.tcl flow/corners.tcl tools/
 $(P)/5_2_route.odb: $(P)/4_cts.odb $(call src,flow/route.tcl)
 	$(call layout,flow/route.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/5_route.log)
 
+# The final layout comes from the whole flow, or, with P_START naming the build of an earlier
+# release, from an ECO stage on that build's final layout
+ifeq ($(P_START),)
 $(P)/6_final.def $(P)/6_final.gds &: $(P)/5_2_route.odb $(call src,flow/finish.tcl flow/gds_merge.py)
 	$(call layout,flow/finish.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/6_finish.log)
+else
+$(P)/6_final.def $(P)/6_final.gds &: $(P_START)/6_final.def $(call src,flow/eco.tcl flow/spares.tcl flow/gds_merge.py flow/$(PARTITION)/config.tcl)
+	export FLOW_START=$(abspath $(P_START)); \
+	$(call layout,flow/eco.tcl,$(PARTITION),$(P),$(P_START)/synth/synth.v,$(PARTITION_SDC),$(P)/7_eco.log)
+	@grep -E "^eco:" $(P)/7_eco.log
+endif
 
 # Parasitics of each corner, one extraction each, read by the views, the flat timing and the hand-off
 CORNERS := slow typical fast
@@ -139,8 +152,27 @@ $(T)/4_cts.odb: $(T)/3_place.odb $(call src,flow/top_cts.tcl flow/top_corners.tc
 $(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl flow/rc_rules.tcl)
 	$(call layout,flow/top_route.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/5_route.log)
 
+ifeq ($(T_START),)
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
+else
+# The functional patch: the new synthesis's cones of the points where it differs from the
+# start's, onto the start's routed database
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(T)/eco/patch.tcl: $(T)/synth/synth.v $(T_START)/synth/synth.v $(T_START)/6_final.def $(PARTITION_LEF) \
+	$(call src,scripts/eco_patch.py flow/$(TOP)/pins.txt)
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --top $(TOP) --old $(T_START)/synth/synth.v --new $(T)/synth/synth.v \
+	  --routed $(T_START)/6_final.v --lib $(PLATFORM_LIB) --lef $(PARTITION_LEF) $(addprefix --lef ,$(call sram_lef,$(BANK) $(FIFO))) \
+	  --pins flow/$(TOP)/pins.txt --tcl $@ --report $(T)/eco/points.txt
+
+$(T)/6_final.def $(T)/6_final.gds &: $(T_START)/6_final.def $(T)/eco/patch.tcl $(P)/6_final.gds \
+	$(call src,flow/eco.tcl flow/spares.tcl flow/gds_merge.py flow/$(TOP)/config.tcl)
+	export FLOW_START=$(abspath $(T_START)) FLOW_ECO_PATCH=$(abspath $(T)/eco/patch.tcl); \
+	$(call layout,flow/eco.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/7_eco.log)
+	@grep -E "^eco" $(T)/7_eco.log
+endif
 
 $(T)/spef/$(TOP)_%.spef: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/extract.tcl flow/rc_rules.tcl)
 	$(call layout,flow/extract.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/extract_$*.log,$*)
@@ -206,10 +238,15 @@ handoff_session = mkdir -p $(HANDOFF)/work && \
 	( $(call layout,$(1),$(2),$(3),$(3)/6_final.v,$(4),$(HANDOFF)/work/$(@F).log,$(5)) ) && \
 	grep -E "^handoff sdc:" $(HANDOFF)/work/$(@F).log || { rm -f $@; exit 1; }
 
+# The ECO's hand-off names the ECO stage, its log and its inputs as the source of the layouts
+HANDOFF_INPUTS := rtl flow constraints tools designs design.json $(if $(T_START),eco scripts/eco_patch.py)
+
 handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_SDCS)
 	python3 scripts/handoff_collect.py --out $(HANDOFF) \
-	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) flow/finish.tcl --level $(TOP) $(HANDOFF_TOP_DIR) flow/top_finish.tcl \
-	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --layout-inputs rtl flow constraints tools designs design.json \
+	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) $(if $(P_START),flow/eco.tcl,flow/finish.tcl) \
+	  --level $(TOP) $(HANDOFF_TOP_DIR) $(if $(T_START),flow/eco.tcl,flow/top_finish.tcl) \
+	  $(if $(T_START),--final-log 7_eco.log) \
+	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --layout-inputs $(HANDOFF_INPUTS) \
 	  --sdc-script scripts/handoff_sdc.tcl
 
 # The SDC sessions time each mode on the slow corner's extraction
@@ -218,6 +255,47 @@ $(HANDOFF)/$(PARTITION)_%.sdc: $(HANDOFF_PARTITION_DIR)/spef/$(PARTITION)_slow.s
 
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_TOP_DIR)/spef/$(TOP)_slow.spef $(call src,scripts/handoff_sdc.tcl $(TOP_SDC))
 	@$(call handoff_session,scripts/handoff_sdc.tcl,$(TOP),$(HANDOFF_TOP_DIR),$(TOP_SDC),slow,$*)
+
+# Release 1.2, an ECO on the layouts of release 1.1.
+# The frozen tree above rebuilds release 1.1's layouts. The RTL and test changes are patches
+# in eco/, applied to a copy of the sources, and a second make builds each level's ECO from
+# release 1.1's final layout into its own folders, with the same rules.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := rtl tb tests model constraints designs design.json
+ECO_VARIABLES = SRC=$(ECO)/src P=$(ECO)/$(PARTITION) T=$(ECO)/$(TOP) P_START=$(P) T_START=$(T) \
+	HANDOFF=$(ECO)/handoff CHECKS=$(ECO)/checks BENCH=$(ECO)/bench PICTURES=$(ECO)/pictures
+
+.PHONY: eco eco-src eco-checks
+eco: eco-src partition top
+	$(MAKE) $(ECO_VARIABLES) partition top handoff
+
+eco-src: $(ECO)/src/design.json
+
+# Copy the sources, apply the patches, and point the design files at the copy.
+# The bench's data files stay where they are, since the bench opens them by their paths.
+$(ECO)/src/design.json: $(call src,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f ! -name '*.pyc'))
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp -r $(ECO_SOURCES) $(ECO)/src/
+	find $(ECO)/src -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch -d $(ECO)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	  root = sys.argv[1]; \
+	  prefix = lambda paths: [root + "/" + path for path in paths]; \
+	  [json.dump(d, open(root + "/" + name, "w"), indent=2) for name in sys.argv[2:] \
+	   for d in [json.load(open(root + "/" + name))] \
+	   if not d.update(files=prefix(d["files"]), model=root + "/" + d["model"], \
+	     bench=dict(d["bench"], files=prefix(d["bench"]["files"])), \
+	     flow=dict(d["flow"], sdc=prefix(d["flow"]["sdc"])))]' \
+	  $(ECO)/src design.json designs/$(PARTITION).json
+
+# Checks of the ECO's layouts, as for the frozen ones
+eco-checks:
+	$(MAKE) $(ECO_VARIABLES) checks CHECK_STAGE=6_final \
+	  FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \
+	  FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_eco/power/instances.tsv
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
@@ -254,19 +332,19 @@ BENCH_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VIEWS)/sg
 
 bench:
 	mkdir -p $(BENCH)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH)/files.f
+	python3 -c 'import json; d = json.load(open("$(S)design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH)/files.f
 	for model in $(BENCH_MODELS); do echo "-v $$model"; done >> $(BENCH)/files.f
-	python3 -c 'import json; b = json.load(open("design.json"))["bench"]; [print(name, args) for name, args in b["plusargs"].items()]' > $(BENCH)/runs.txt
+	python3 -c 'import json; b = json.load(open("$(S)design.json"))["bench"]; [print(name, args) for name, args in b["plusargs"].items()]' > $(BENCH)/runs.txt
 	@status=0; while read -r name args; do \
 	  echo "bench: $$name"; \
-	  $(call simulate,$(BENCH)/files.f,$$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$$args +period_ns=8.51) \
+	  $(call simulate,$(BENCH)/files.f,$$(python3 -c 'import json; print(json.load(open("$(S)design.json"))["bench"]["top"])'),$$args +period_ns=8.51) \
 	    > $(BENCH)/$$name.log 2>&1 || status=1; \
 	  tail -1 $(BENCH)/$$name.log; \
 	done < $(BENCH)/runs.txt; exit $$status
 
 # Reference model self-test
 model:
-	python3 -m model.selftest
+	cd $(or $(SRC),.) && python3 -m model.selftest
 
 # Project checks
 CHECKS := $(BUILD)/checks
@@ -296,8 +374,8 @@ scan-check-top: $(T)/$(CHECK_STAGE).v $(P)/$(CHECK_STAGE).v
 
 xprop:
 	mkdir -p $(CHECKS)/xprop
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(CHECKS)/xprop/files.f
-	echo tests/xprop/reset_xprop_tb.sv >> $(CHECKS)/xprop/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(S)design.json"))["files"]))' > $(CHECKS)/xprop/files.f
+	echo $(S)tests/xprop/reset_xprop_tb.sv >> $(CHECKS)/xprop/files.f
 	for model in $(BENCH_MODELS); do echo "-v $$model"; done >> $(CHECKS)/xprop/files.f
 	@status=0; for seed in 1 2 3; do \
 	  echo "xprop: seed $$seed"; \
@@ -423,7 +501,7 @@ bist-tap bist-tap-fault: THREADS := 4
 bist_tap_files = mkdir -p $(BIST_TAP) && \
 	for define in FUNCTIONAL $(2); do echo '`define' $${define/=/ }; done > $(BIST_TAP)/$(1).svh && \
 	{ echo $(BIST_TAP)/$(1).svh; for model in $(BENCH_MODELS); do echo "-v $$model"; done; \
-	  for netlist in $(BIST_TAP_NETLISTS); do echo $$netlist; done; echo tests/bist_tap/bist_tap_tb.sv; } > $(BIST_TAP)/$(1).f
+	  for netlist in $(BIST_TAP_NETLISTS); do echo $$netlist; done; echo $(S)tests/bist_tap/bist_tap_tb.sv; } > $(BIST_TAP)/$(1).f
 
 # $(call bist_tap_run,NAME,DEFINES)
 bist_tap_run = for netlist in $(BIST_TAP_NETLISTS); do \
@@ -487,23 +565,28 @@ pin-file-fails: $(T)/synth/synth.v $(PARTITION_LEF)
 	grep -E 'has no line for port $(PIN_FILE_DROPPED)$$' $(PIN_FILE_FAILS)/floorplan.log
 
 # Continuous integration, about 15 minutes on 15 cores
-ci: tools-check model
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
+# The bench, model and four-state runs are those of the release, on the ECO's sources; the flow
+# through placement runs on the frozen sources, which rebuild the ECO's start.
+ci: tools-check eco-src
+	$(MAKE) $(ECO_VARIABLES) model
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
+	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
 	$(MAKE) place-partition equivalence-partition check-floorplan-partition early-partition
 	$(MAKE) place-top check-floorplan-top early-top geometry-top-place
-	$(MAKE) xprop
+	$(MAKE) $(ECO_VARIABLES) xprop
 
 # Sign-off of every level from a clean build, then the project's own checks
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
+# The release is the ECO: its configurations sign off the layouts that the ECO builds. Those of
+# release 1.1 (signoff/$(PARTITION).toml and signoff/$(TOP).toml) judge the frozen layouts.
 signoff: all
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks CHECK_STAGE=6_final || status=1; \
+	signoff run signoff/$(PARTITION)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # The top's DRC with the kit's extra rules too, on the layout as built. The release bars leave
@@ -518,4 +601,4 @@ drc-extra: $(T)/6_final.gds
 	signoff run $(DRC_EXTRA)-config/$(TOP).toml --only drc -j $(SIGNOFF_CORES) --out $(DRC_EXTRA)
 
 clean:
-	rm -rf $(P) $(T) $(BENCH)
+	rm -rf $(P) $(T) $(BENCH) $(ECO)

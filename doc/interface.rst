@@ -44,9 +44,10 @@ speed). ``test_mode`` is held at 1 during scan test and at 0 otherwise.
 Top-level ports
 ===============
 
-Every output is driven from a flop. Stream ports and the APB port are timed
-to their clock (``ing*`` and ``eg_*`` to ``core_clk``, ``apb_*`` to
-``pclk``), and TDI, TMS and TDO to ``tck``.
+Every output is driven from a flop, except ``tdo_oe``, which is a flop gated
+by ``test_mode``. Stream ports and the APB port are timed to their clock
+(``ing*`` and ``eg_*`` to ``core_clk``, ``apb_*`` to ``pclk``), and TDI, TMS,
+TDO and ``tdo_oe`` to ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,11 @@ to their clock (``ing*`` and ``eg_*`` to ``core_clk``, ``apb_*`` to
      - out
      - 1
      - JTAG, changes on the falling edge of ``tck``.
+   * - ``tdo_oe``
+     - out
+     - 1
+     - Output enable of the TDO pad, 1 while ``tdo`` carries shifted data.
+       See `JTAG TAP`_.
    * - ``scan_en``
      - in
      - 1
@@ -579,8 +585,9 @@ B = 0x100 + 0x20 x C.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C46_0100
-     - Block identifier.
+     - 0x4C46_0102
+     - Block identifier. [31:16] part number 0x4C46, [15:8] major and
+       [7:0] minor number of the release that introduced the RTL.
    * - 0x004
      - ``CTRL``
      - RW
@@ -650,6 +657,9 @@ B = 0x100 + 0x20 x C.
      - 0x0000_0000
      - Source packets ended early whose ``tlast`` has left on ``eg_*``.
 
+``ID`` reads 0x4C46_0102 in release 1.2. Releases 1.0 and 1.1 share one RTL
+and both read 0x4C46_0100.
+
 The reset value of ``CH_CFG`` is ratio 2, DT 15, flow ID 0, source PT 96 and
 repair PT 97. ``CH_CFG`` keeps the ratio as written, and the channel clamps
 it when it uses it. The counters are 32 bits wide, wrap, and are cleared by a
@@ -703,9 +713,19 @@ bypass and device identification registers, and two private data registers
 for memory BIST. It has no boundary-scan register, so it provides none of
 the standard's boundary-scan instructions. Data shift in at ``tdi`` into the
 most significant bit and out at ``tdo`` from bit 0. ``tdo`` changes on the
-falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. The standard
-asks for a high-impedance TDO there, which the pad at the chip level must
-provide, since this block has no TDO enable.
+falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
+
+``tdo_oe`` is the enable of the TDO pad, which must drive the pin while
+``tdo_oe`` is 1 and leave it at high impedance otherwise, as the standard
+asks. It changes on the same falling edge of ``tck`` as ``tdo``: it is 1
+after a falling edge in Shift-IR or Shift-DR and 0 after a falling edge in
+any other state, so it stays 1 until the falling edge in Exit1-IR or
+Exit1-DR. ``trst_n`` low forces it to 0 at once, without a ``tck`` edge.
+While ``test_mode`` is 1, ``tdo_oe`` is 0 whatever the state of the
+controller, so scan test never enables the TDO pad, either in shift
+(``scan_en`` = 1) or in capture (``scan_en`` = 0). The TAP is outside the
+scan chains, and ``tdo`` keeps following the controller in scan test. In
+memory BIST ``test_mode`` is 0, and ``tdo_oe`` behaves as in operation.
 
 The instruction register has 4 bits. Capture-IR loads 0001 (the two low bits
 are 01, as the standard requires). Update-IR makes the shifted code current.
@@ -738,7 +758,7 @@ Test-Logic-Reset selects IDCODE.
      - 1 bit
      - Capture loads 0.
 
-The IDCODE value is 0x14C4_6FFF:
+The IDCODE value is 0x24C4_6FFF:
 
 .. list-table::
    :header-rows: 1
@@ -748,8 +768,8 @@ The IDCODE value is 0x14C4_6FFF:
      - Value
      - Field
    * - 31 to 28
-     - 0x1
-     - Version
+     - 0x2
+     - Version: the RTL revision
    * - 27 to 12
      - 0x4C46
      - Part number
@@ -765,6 +785,11 @@ bits are 0x7F, the JEP106 continuation code, which is never assigned as an
 identity in any bank, and its bank bits are 0xF. It is also not the value
 00001111111, which IEEE 1149.1 reserves. A product that carries the block
 replaces it with its maker's code.
+
+The version field counts the revisions of the RTL. It is 1 for the RTL of
+releases 1.0 and 1.1, which is the same, and 2 for release 1.2, so a
+revision that does not change the RTL keeps the IDCODE. The ``ID`` register
+gives the release instead (`Register map`_).
 
 Memory BIST
 ===========
@@ -930,7 +955,8 @@ Effect of each reset
      - MBIST_STATUS shows the cleared state from the 3rd ``tck`` edge after
        the assertion.
      - Unchanged.
-     - TAP in Test-Logic-Reset with IDCODE selected, ``tdo`` 0.
+     - TAP in Test-Logic-Reset with IDCODE selected, ``tdo`` and
+       ``tdo_oe`` 0.
 
 When several resets overlap, each has the effect given for it, and they may
 end in any order. Once every reset has ended and the configuration has been

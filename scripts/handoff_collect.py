@@ -56,6 +56,7 @@ parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--layout-inputs", nargs="+", required=True)
 parser.add_argument("--sdc-script", required=True)
+parser.add_argument("--final-log", default="6_finish.log", help="log of the stage that wrote 6_final")
 options = parser.parse_args()
 
 out = shown(options.out)
@@ -69,8 +70,8 @@ entries = []
 for name, build, finish in options.level:
     build = shown(build)
     views = build / "views"
-    entries.append((f"{name}.gds", build / "6_final.gds", finish, build / "6_finish.log", layout_inputs))
-    entries.append((f"{name}.v", build / "6_final.v", finish, build / "6_finish.log", layout_inputs))
+    entries.append((f"{name}.gds", build / "6_final.gds", finish, build / options.final_log, layout_inputs))
+    entries.append((f"{name}.v", build / "6_final.v", finish, build / options.final_log, layout_inputs))
     entries.append((f"{name}.lef", views / f"{name}.lef", "flow/views.tcl", build / "views_slow.log", layout_inputs))
     for corner in options.corners:
         entries.append((f"{name}_{corner}.lib", views / f"{name}_{corner}.lib", "flow/views.tcl",

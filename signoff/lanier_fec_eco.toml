@@ -1,0 +1,119 @@
+# Release 1.2 of the top: release 1.1's layout with the TDO output enable and the new revision
+# patched in by an ECO, and spare cells added
+include = "signoff/lanier_fec.limits.toml"
+design = "build/eco/src/design.json"
+
+# The flat layout of the top holds about 115,000 cells
+patience = 3
+
+[files]
+synth = "build/eco/lanier_fec/synth/synth.v"
+def = "build/eco/lanier_fec/6_final.def"
+gds = "build/eco/lanier_fec/6_final.gds"
+
+# The functional change adds one register, one port and the cones of three registers, and
+# spare cells fill gaps. No cell of release 1.1 moves and every other pin stays. The patch
+# removes the twelve cells of the old cones that nothing reads any more, tdo_oe is the one
+# new port, next to trst_n in the west edge's order, and tdo_shifting joins the tck tree.
+[frozen]
+start = "build/lanier_fec/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = [
+  "tdo_oe", "trst_n", "u_jtag_tap.tdo_shifting*",
+  "_20579_", "_20580_", "_20581_", "_20607_", "_20608_", "_20609_", "_37603_", "_37605_",
+  "hold62695", "hold62766", "remap56379", "remap56380",
+]
+reason = "tdo_oe is the new port of the TDO enable beside trst_n, its register is new on the tck tree, and the old cones of prdata[1] and dr_shift[29:28] are swept"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+# Power over the sustained virus window of the workload run, all four channels at line rate
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "fec_channel"
+lef = "build/eco/fec_channel/views/fec_channel.lef"
+gds = "build/eco/fec_channel/6_final.gds"
+lib = { slow = "build/eco/fec_channel/views/fec_channel_slow.lib", typical = "build/eco/fec_channel/views/fec_channel_typical.lib", fast = "build/eco/fec_channel/views/fec_channel_fast.lib" }
+report = "build/signoff/fec_channel_eco/report.json"
+
+# The TDO output enable takes TDO's budget in every mode
+[[timing.port]]
+name = ["tdo_oe"]
+output_ns = [0.0, 45.0]
+
+# Scan ports carry nothing outside shift, where the locked 40% applies. In func and mbist
+# they get 10% of the period outside, because a chain may end far from its pin.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The main rules only: the extra rules take over an hour on a die of this size
+[decks]
+extra_rules = false
+
+# Crossings between the three asynchronous clocks
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "raw resets, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["control_stage", "u_core_reset_sync.held"]
+modes = ["func", "mbist"]
+reason = "the core's reset (the synchronized reset ANDed with its control-region stage) is taken into the pclk domain through a reset synchronizer, so that STATUS[0] and pslverr see it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP directly; trst_n is released at a falling edge of tck, as the specification requires"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.core_ack", "u_cfg_sync.core_loaded", "u_cfg_sync.core_read_ack", "u_cfg_sync.read_request", "u_cfg_sync.request", "u_jtag_tap.core_ack", "u_jtag_tap.start_request", "u_mbist_sequencer.status"]
+reason = "request, acknowledge and status bits of the configuration, counter-read and BIST handshakes, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.start_functional", "u_cfg_sync.core_hold_counter", "u_cfg_sync.core_hold_bist", "u_cfg_sync.hold_ts_step", "u_cfg_sync.hold_stall_limit", "u_cfg_sync.hold_source_ssrc", "u_cfg_sync.hold_source_pt", "u_cfg_sync.hold_repair_ssrc", "u_cfg_sync.hold_repair_pt", "u_cfg_sync.hold_ratio", "u_cfg_sync.hold_select", "u_cfg_sync.hold_flow_id", "u_cfg_sync.hold_enable", "u_cfg_sync.hold_dt", "u_cfg_sync.hold_clear", "u_cfg_sync.hold_bist", "u_cfg_sync.hold_functional"]
+reason = "configuration, counter and BIST words held stable by the sending side from request to acknowledge, loaded on the synchronized request"
+
+# Targets of the ECO: no cell of release 1.1 moves or changes size. The patch sweeps the cells of
+# the old cones, which the frozen table lists.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
