@@ -291,8 +291,27 @@ $(ECO)/src/design.json: $(call src,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -t
 	     flow=dict(d["flow"], sdc=prefix(d["flow"]["sdc"])))]' \
 	  $(ECO)/src design.json designs/$(PARTITION).json
 
+# Abstracts of the ECO against those of its start: pins, shapes, size and obstructions stay,
+# and only the listed pins are new
+.PHONY: lef-compare lef-compare-fails
+LEF_ADDED := tdo_oe
+lef_compare = python3 scripts/lef_compare.py --macro $(1) --before $(2)/views/$(1).lef --after $(3)/views/$(1).lef
+
+lef-compare:
+	test -n "$(T_START)"
+	$(call lef_compare,$(PARTITION),$(P_START),$(P))
+	$(call lef_compare,$(TOP),$(T_START),$(T)) --added $(LEF_ADDED)
+
+# Check that a new pin that is not listed fails the comparison
+lef-compare-fails:
+	test -n "$(T_START)"
+	@if $(call lef_compare,$(TOP),$(T_START),$(T)) > $(CHECKS)/lef_compare_fails.log 2>&1; then \
+	  echo "lef compare: an unlisted new pin passed"; exit 1; \
+	fi; grep -E '^lef compare: FAIL, .* is new' $(CHECKS)/lef_compare_fails.log
+
 # Checks of the ECO's layouts, as for the frozen ones
 eco-checks:
+	$(MAKE) $(ECO_VARIABLES) lef-compare lef-compare-fails
 	$(MAKE) $(ECO_VARIABLES) checks CHECK_STAGE=6_final \
 	  FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \
 	  FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_eco/power/instances.tsv
