@@ -4,11 +4,14 @@
 Both netlists are simulated with the same random values on every input port and every
 register, clock-gate and macro output. A register or macro input, or an output port, whose
 values differ is a changed point, and so is every register, macro or port that only the new
-netlist has. The new netlist's fan-in cone of each changed point is copied into the routed
-database. The copy stops at sources (ports, registers, macros) and at nets whose values equal
-those of a net that the old netlist and the routed database share by name, so that the
-patch reuses the existing logic where it can. The old cones are swept by the layout stage
-once nothing reads them.
+netlist has.
+
+A changed register input whose new values differ from its old ones exactly by the values of
+a net of the routed database takes one gate between its old input and that net. Otherwise
+the new netlist's fan-in cone is copied into the routed database. The copy stops at sources
+(ports, registers, macros) and at nets whose values equal those of a net that the old
+netlist and the routed database share by name, so that the patch reuses the existing logic.
+Cells that nothing reads any more are swept.
 
 Random simulation proves nothing. The routed result is proved against the new synthesis by
 the sign-off's equivalence check.
@@ -22,6 +25,7 @@ import sys
 VECTORS = 1 << 18
 MASK = (1 << VECTORS) - 1
 BALANCE = 64
+DELTA_BALANCE = 8
 
 
 def fail(message):
@@ -384,6 +388,26 @@ def main():
                 if new.direction(cell, input_pin) != "output":
                     stack.append(input_net)
 
+    # A changed register input whose new value differs from its old one by a net that the
+    # routed database holds takes one gate on its old input and that net, and keeps its cone
+    def delta_gate(before, after):
+        difference = before ^ after
+        forms = []
+        if before & difference == 0:
+            forms = [(difference, "sg13g2_or2_1", "A", "B"), (~difference & MASK, "sg13g2_nand2b_1", "A_N", "B")]
+        elif difference & ~before & MASK == 0:
+            forms = [(difference, "sg13g2_nor2b_1", "B_N", "A"), (~difference & MASK, "sg13g2_and2_1", "A", "B")]
+        else:
+            forms = [(difference, "sg13g2_xor2_1", "A", "B"), (~difference & MASK, "sg13g2_xnor2_1", "A", "B")]
+        ones = bin(difference).count("1")
+        if min(ones, VECTORS - ones) < DELTA_BALANCE:
+            return None
+        for value, cell, old_pin, net_pin in forms:
+            if value in known:
+                return cell, old_pin, net_pin, known[value]
+        return None
+
+    deltas = []
     connections = []
     new_instances = []
     new_ports = []
@@ -409,6 +433,11 @@ def main():
             continue
         if how == "added" and pin in ("CLK", "GATE"):
             fail(f"{name}/{pin} shares its net with no register of the routed database")
+        if how == "changed":
+            delta = delta_gate(old_values[old_points[key]], new_values[net])
+            if delta:
+                deltas.append((key, *delta))
+                continue
         copy_cone(net, anchors[name] if name in new_instances else ("inst", name))
         connections.append((key, net))
 
@@ -472,6 +501,9 @@ def main():
                     out.write(f"eco_connect_near {short} {pin} {variable}\n")
                 else:
                     out.write(f"eco_connect {short} {pin} {variable}\n")
+        out.write("\n# Changed registers that take one gate on their old input\n")
+        for key, cell, old_pin, net_pin, net in deltas:
+            out.write(f"eco_delta {{{odb(key[1])}}} {key[2]} {cell} {old_pin} {net_pin} {{{odb(net)}}}\n")
         out.write("\n# Changed points and new ports\n")
         for key, net in connections:
             variable = tcl_net(net)
@@ -495,12 +527,16 @@ def main():
             report.write(f"{how:8s} {' '.join(str(k) for k in key[1:])}\n")
         for name in removed_instances:
             report.write(f"removed  {name}\n")
-        report.write(f"# {len(names)} cone cells copied, {len(new_instances)} registers added\n")
+        for key, cell, old_pin, net_pin, net in deltas:
+            report.write(f"gate     {key[1]} {key[2]} {cell} {old_pin}=old {net_pin}={net}\n")
+        report.write(f"# {len(names)} cone cells copied, {len(deltas)} gates on old inputs, {len(new_instances)} registers added\n")
         for net, leaf in sorted(leaves.items(), key=str):
             report.write(f"leaf     {net} -> {' '.join(str(part) for part in leaf)}\n")
     for key, how in changed:
         print(f"eco patch: {how} {' '.join(str(k) for k in key[1:])}")
-    print(f"eco patch: {len(names)} cone cells, {len(new_instances)} new registers, {len(leaves)} leaves")
+    for key, cell, old_pin, net_pin, net in deltas:
+        print(f"eco patch: {key[1]} {key[2]} takes {cell} on its old input and {net}")
+    print(f"eco patch: {len(names)} cone cells, {len(deltas)} gates on old inputs, {len(new_instances)} new registers, {len(leaves)} leaves")
 
 
 def odb(name):
@@ -561,12 +597,49 @@ proc eco_connect {name pin net} {
   [eco_iterm $name $pin] connect $net
 }
 
-# Connect an input to the copy of a signal, through its buffers, that lies nearest the cell's
-# anchor, so that a new load does not hang a long branch on a far part of the net
+# Connect an input to the copy of a signal, through its buffers, whose driver lies nearest the
+# cell's anchor, so that a new load does not hang a long branch on a far part of the net.
+# Where every copy is driven from afar, the input takes a buffer of its own beside the nearest
+# pin of any copy: the long net gains one short branch and the cell a sharp edge.
 proc eco_connect_near {name pin net} {
   lassign [dict get $::eco_anchors $name] x y
+  set copies [eco_copies $net]
   set best $net
-  set best_distance [eco_distance $net $x $y]
+  set best_distance 1e12
+  foreach copy $copies {
+    set distance [eco_distance $copy $x $y]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best_distance > $::eco_local_reach && $best_distance < 1e12} {
+    set nearest 1e12
+    set place [list $x $y]
+    foreach copy $copies {
+      lassign [eco_nearest_pin $copy $x $y] distance pin_x pin_y
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $copy
+        set place [list $pin_x $pin_y]
+      }
+    }
+    if {![dict exists $::eco_local_buffers $best]} {
+      set buffer eco_buffer_[dict size $::eco_local_buffers]
+      eco_new_inst sg13g2_buf_2 $buffer
+      dict set ::eco_anchors $buffer $place
+      set local [eco_new_net]
+      eco_connect $buffer A $best
+      eco_connect $buffer X $local
+      dict set ::eco_local_buffers $best $local
+    }
+    set best [dict get $::eco_local_buffers $best]
+  }
+  [eco_iterm $name $pin] connect $best
+}
+
+# The net and the nets that buffers of it drive, clock nets left out
+proc eco_copies {net} {
   set queue [list $net]
   set seen {}
   while {[llength $queue] && [dict size $seen] < 512} {
@@ -576,11 +649,6 @@ proc eco_connect_near {name pin net} {
       continue
     }
     dict set seen $current 1
-    set distance [eco_distance $current $x $y]
-    if {$distance < $best_distance} {
-      set best $current
-      set best_distance $distance
-    }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -594,7 +662,7 @@ proc eco_connect_near {name pin net} {
       }
     }
   }
-  [eco_iterm $name $pin] connect $best
+  dict keys $seen
 }
 
 proc eco_is_clock {net} {
@@ -606,23 +674,50 @@ proc eco_is_clock {net} {
   return 0
 }
 
-# Manhattan distance in um from a point to the nearest placed cell on a net
+# Manhattan distance in um from a point to a net's driver. A copy driven nearby gives the new
+# load a short net with a sharp edge, where the far end of a long net would not.
 proc eco_distance {net x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best 1e12
+  set box ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ni {NONE UNPLACED}} {
+      set box [[$iterm getInst] getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [llength [$bterm getBPins]]} {
+      set box [$bterm getBBox]
+    }
+  }
+  if {$box eq ""} {
+    return 1e12
+  }
+  expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}
+}
+
+# Distance in um from a point to the nearest placed cell on a net, and that cell's place
+proc eco_nearest_pin {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best [list 1e12 $x $y]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
-    if {$distance < $best} {
-      set best $distance
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
     }
   }
   return $best
 }
+
+# Distance in um beyond which a signal gets a local buffer
+set ::eco_local_reach 150.0
+set ::eco_local_buffers {}
 
 # Take the net on a source's pin, or give an open pin a net
 proc eco_pin_net {name pin} {
@@ -743,6 +838,27 @@ proc eco_anchor {name kind target} {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   dict set ::eco_anchors $name [list $x $y]
+}
+
+proc eco_delta {name pin cell old_pin net_pin net} {
+  global block
+  set iterm [eco_iterm $name $pin]
+  set old [$iterm getNet]
+  set gate eco_delta_[llength $::eco_created]
+  eco_new_inst $cell $gate
+  set box [[eco_inst $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  dict set ::eco_anchors $gate [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set output [eco_new_net]
+  $iterm disconnect
+  eco_connect $gate $old_pin $old
+  eco_connect_near $gate $net_pin [eco_named_net $net]
+  foreach gate_iterm [[eco_inst $gate] getITerms] {
+    if {[$gate_iterm isOutputSignal]} {
+      $gate_iterm connect $output
+    }
+  }
+  $iterm connect $output
 }
 
 proc eco_remove {name} {
