@@ -11,19 +11,15 @@ synth = "build/eco/lanier_fec/synth/synth.v"
 def = "build/eco/lanier_fec/6_final.def"
 gds = "build/eco/lanier_fec/6_final.gds"
 
-# The functional change adds one register, one port and the cones of three registers, and
-# spare cells fill gaps. No cell of release 1.1 moves and every other pin stays. The patch
-# removes the twelve cells of the old cones that nothing reads any more, tdo_oe is the one
-# new port, next to trst_n in the west edge's order, and tdo_shifting joins the tck tree.
+# The functional change adds one register, one port and a gate on the input of each of three
+# registers, and spare cells fill gaps. No cell of release 1.1 moves or goes, and every other
+# pin stays. tdo_oe is the one new port, next to trst_n in the west edge's order, and
+# tdo_shifting joins the tck tree. The spare flops are new cells on no clock.
 [frozen]
 start = "build/lanier_fec/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = [
-  "tdo_oe", "trst_n", "u_jtag_tap.tdo_shifting*",
-  "_20579_", "_20580_", "_20581_", "_20607_", "_20608_", "_20609_", "_37603_", "_37605_",
-  "hold62695", "hold62766", "remap56379", "remap56380",
-]
-reason = "tdo_oe is the new port of the TDO enable beside trst_n, its register is new on the tck tree, and the old cones of prdata[1] and dr_shift[29:28] are swept"
+except = ["tdo_oe", "trst_n", "u_jtag_tap.tdo_shifting*", "spare_*"]
+reason = "tdo_oe is the new port of the TDO enable beside trst_n, its register is new on the tck tree, and the spare flops are new and unclocked"
 
 [[mode]]
 name = "func"
@@ -108,12 +104,15 @@ scheme = "qualified"
 from = ["u_jtag_tap.start_functional", "u_cfg_sync.core_hold_counter", "u_cfg_sync.core_hold_bist", "u_cfg_sync.hold_ts_step", "u_cfg_sync.hold_stall_limit", "u_cfg_sync.hold_source_ssrc", "u_cfg_sync.hold_source_pt", "u_cfg_sync.hold_repair_ssrc", "u_cfg_sync.hold_repair_pt", "u_cfg_sync.hold_ratio", "u_cfg_sync.hold_select", "u_cfg_sync.hold_flow_id", "u_cfg_sync.hold_enable", "u_cfg_sync.hold_dt", "u_cfg_sync.hold_clear", "u_cfg_sync.hold_bist", "u_cfg_sync.hold_functional"]
 reason = "configuration, counter and BIST words held stable by the sending side from request to acknowledge, loaded on the synchronized request"
 
-# Targets of the ECO: no cell of release 1.1 moves or changes size. The patch sweeps the cells of
-# the old cones, which the frozen table lists.
+# Targets of the ECO: no cell of release 1.1 moves, changes size or is removed
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
