@@ -291,6 +291,14 @@ $(ECO)/src/design.json: $(call src,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -t
 	     flow=dict(d["flow"], sdc=prefix(d["flow"]["sdc"])))]' \
 	  $(ECO)/src design.json designs/$(PARTITION).json
 
+# The release's lists of spare cells, committed under runs/spares with flow/spares.tcl as their
+# generator. The rule copies the lists on hand and rebuilds nothing.
+.PHONY: spare-reports
+spare-reports:
+	mkdir -p runs/spares
+	cp $(ECO)/$(PARTITION)/spares.txt runs/spares/$(PARTITION).txt
+	cp $(ECO)/$(TOP)/spares.txt runs/spares/$(TOP).txt
+
 # Abstracts of the ECO against those of its start: pins, shapes, size and obstructions stay,
 # and only the listed pins are new
 .PHONY: lef-compare lef-compare-fails

@@ -378,3 +378,117 @@ for them showed. Each names the record in ``runs/`` that settles it.
        out again.
      - Comparison of the 1.0 and 1.1 hand-off LEFs (record 17). Listed in
        the README as open.
+
+Findings of release 1.2
+=======================
+
+Release 1.2 adds the TDO output enable and a new revision as an ECO on release
+1.1's layouts, with spare cells and the top's pins frozen. Its reason is the
+known limit of 1.1 that ``tdo`` is driven low outside the shift states, where
+IEEE 1149.1 wants the TDO driver off so that a board can chain devices. The
+cases below are the hazards of that change and what the ECO's runs showed.
+Each names the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In scan test the TAP may stand in Shift-DR, since ``tck`` is free.
+       An enable that followed the controller would drive the TDO pin while
+       a tester shifts the chains or captures, and could fight the board.
+     - High
+     - ``tdo_oe`` is the register ANDed with ``not test_mode``, so it is 0
+       for as long as ``test_mode`` is 1, in shift and in capture.
+     - Bench ``test=mbist``: Shift-DR and Shift-IR scans with ``test_mode``
+       at 1, ``scan_en`` at 1 and at 0; the mutant without the gate fails
+       (record 18).
+   * - F2
+     - ``trst_n`` can fall in any state, also while ``tck`` is stopped. An
+       enable that waited for a clock edge would keep the pad on after the
+       TAP has been reset.
+     - High
+     - The enable register is cleared asynchronously by ``trst_n``, as the
+       controller is.
+     - Bench: ``trst_n`` in seven states and both phases of ``tck``, ``tdo``
+       and ``tdo_oe`` 0 1 ps later; the mutant without the asynchronous
+       reset fails (record 18).
+   * - F3
+     - An enable that changes on the rising edge of ``tck`` turns the pad on
+       half a cycle before the first bit of ``tdo`` and off half a cycle
+       after the last, with stale data on the pin.
+     - Medium
+     - The enable is set on the same falling edge as ``tdo``, from the same
+       state, and takes the same 45 ns output budget in every mode.
+     - Bench: the enable after every falling edge of ``tck`` against the
+       bench's controller state, all 16 states, and no change while ``tck``
+       is high; the rising-edge mutant fails (record 18). Sign-off sdc and
+       slack, with ``tdo_oe`` under ``[[timing.port]]``.
+   * - F4
+     - The pins of the top were placed from the netlist, so the new
+       synthesis of any RTL change would move them (E9), and an integrator
+       who took 1.1's pins would have to change the chip.
+     - High
+     - The floorplan takes every pin from ``flow/lanier_fec/pins.txt``,
+       written from 1.1's abstract, and stops on a port without a line.
+       The ECO keeps every pin and adds ``tdo_oe`` at the free slot next to
+       the JTAG pins.
+     - ``make pin-file-fails``; release 1.1's netlist with the pin file
+       gives 1.1's DEF byte for byte; ``make lef-compare`` and the frozen
+       check of the top (record 18).
+   * - F5
+     - A small change of RTL changes the whole synthesized netlist (32,375
+       cells against 31,700), so the changed logic cannot be found by
+       comparing cells.
+     - Medium
+     - The patch generator compares the two syntheses by simulation,
+       register by register, and patches only the registers whose inputs
+       differ. Sign-off's equivalence check proves the patched netlist
+       equal to the new synthesis.
+     - Top sign-off equiv and rtl (record 18); the same changed points at
+       three seeds.
+   * - F6
+     - Copying the new netlist's whole cone of ``prdata[1]`` joined it to
+       APB decode nets driven 1.8 mm away at the west edge. The first ECO
+       left 20 routing violations after 15 min, and its antenna repair
+       worked on every net of the top. After the inputs took the nearest
+       copy of each signal the route was clean, but sign-off read 3.2 ns of
+       slew at two copied cells (limit 2.507 ns), where the flow's own
+       extraction read 2.1 ns.
+     - High
+     - A changed register whose new input differs from the old one by the
+       value of an existing net takes one gate on its old input instead of
+       a new cone: 3 gates for the three changed registers. A signal whose
+       every copy is driven from afar gets a buffer beside its nearest pin,
+       and the antenna repair holds the nets that were not routed again.
+     - ECO of record 18: 10 patch cells, 65 nets routed clean; top sign-off
+       electrical.
+   * - F7
+     - ``tdo_oe`` is the only output not driven straight from a flop, and
+       the path from ``test_mode`` is not timed, because every mode holds
+       ``test_mode`` constant.
+     - Low
+     - None. ``test_mode`` is static in every use that the specification
+       gives, and the specification says so.
+     - Lanier-FEC interfaces, section Ports.
+   * - F8
+     - A spare flop has its clock and reset tied low, so a metal-only change
+       that uses one without rejoining its reset gets a flop held at 0.
+     - Low
+     - The plan gives the reconnection of clock and reset, and a constant 1
+       from the group's spare inverter.
+     - Lanier-FEC plan, section Spare cells.
+   * - F9
+     - The router moves neighbours of the nets that it routes again: 306
+       nets changed at the top for 65 routed, 82 in the partition for 22.
+       One pin of the top's abstract, ``ing0_tdata[33]``, carries new
+       antenna figures.
+     - Low
+     - None needed. The frozen checks hold every cell, pin and the clock
+       tree, and both levels pass sign-off on the new routes.
+     - Frozen checks and ``make lef-compare`` (record 18).

@@ -11,19 +11,25 @@ of its neighbours and what was measured on the layout. The ports, registers
 and protocols are specified in Lanier-FEC interfaces, and the reasons for the
 floorplan and the budgets are in the Lanier-FEC plan.
 
+This page describes release 1.2, an ECO on the layouts of release 1.1. It
+adds the TDO output enable ``tdo_oe`` and a new revision in ``ID`` and the
+IDCODE, and spare cells at both levels. Every cell of release 1.1 keeps its
+place, and every pin of 1.1 keeps its place and shape. The partition's pins,
+abstract and boundary timing are those of release 1.1.
+
 Every figure below names the run that made it. Unless a row says otherwise,
-the layout is the one of commit 7481cbc, where its layout inputs last changed.
-The partition's layout is that of release 1.0, and the top was laid out again
-on the partition's new views. Its sign-off of both levels and the project's
-own checks are the release run (record 17). The figures will change with a new
-layout, so each sits in a table of its own.
+it comes from the ECO of record 18 or from the release run of 1.2 (record
+19). The figures will change with a new layout, so each sits in a table of
+its own.
 
 Hand-off
 ========
 
-``make handoff`` collects both levels into ``build/handoff``. It reads the
-layouts where ``make`` built them and rebuilds nothing that ``make`` would
-not.
+``make`` collects both levels of release 1.2 into ``build/eco/handoff``.
+It reads the layouts where ``make`` built them and rebuilds nothing that
+``make`` would not. The ``MANIFEST`` names ``flow/eco.tcl`` and its log as
+the source of each level's GDS and netlist. ``build/handoff`` holds release
+1.1's views, rebuilt as the start of the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -110,22 +116,20 @@ hold of the paths through the partitions' ports.
      - +2.917 / +0.127
      - +3.654 / +0.045
    * - ``lanier_fec``
-     - +0.843 / +0.737
+     - +0.842 / +0.737
      - +2.638 / +0.378
      - +3.435 / +0.243
    * - Both levels flat
-     - +0.843 / +0.214
-     - +2.691 / +0.127
+     - +0.842 / +0.214
+     - +2.691 / +0.128
      - +3.482 / +0.045
 
-These come from the release run (record 17), with the logs in
-``build/LEVEL/extract_CORNER.log`` and ``build/checks/flat/lanier_fec``, and
-its ``MANIFEST`` names commit 7481cbc for every file. The flat runs found no
-pin over its slew or load limit, and the worst hold through a partition's
-port was +1.006 ns at slow, +0.588 ns at typical and +0.345 ns at fast.
-Sign-off, which times both levels flat on its own extraction, read
-+0.975 ns of setup at slow and +0.145 ns of hold at fast for the top,
-and +0.997 ns and +0.061 ns for the partition (record 17).
+These come from the ECO of record 18, with the logs in
+``build/eco/LEVEL/extract_CORNER.log`` and ``build/eco/checks/flat``. The
+flat runs found no pin over its slew or load limit, and the worst hold
+through a partition's port was +1.006 ns at slow, +0.588 ns at typical and
++0.345 ns at fast. Sign-off's figures, which time both levels flat on its
+own extraction, are in the README.
 
 Outline and placement
 =====================
@@ -217,12 +221,14 @@ inside its edges. Every input expects a driver no weaker than
 ``sg13g2_buf_4`` and every output is sized for a load of 10 fF. The spans are
 read from the hand-off LEF.
 
-The floorplan places the pins within their edge regions from the netlist, so
-the new synthesis of release 1.1 moved them. Against the 1.0 LEF, 378 of the
-564 pins moved along their edges: the ingress, APB, JTAG, reset and scan
-pins, most by a few microns and the ``ing2_*`` and ``ing3_*`` controls by up
-to 196 um, ``test_mode`` by 423 um. The 148 egress pins on the notch and the
-outline did not move. Take the pins from the 1.1 LEF.
+Every pin of release 1.1 is where the 1.1 LEF puts it, and ``tdo_oe`` is the
+one new pin, on Metal3 at the west edge, 0.84 um below ``trst_n`` (centre at
+y 1,472.94 um). The size, the obstructions and every other pin's shape of the
+1.2 abstract equal 1.1's (``make lef-compare``, record 18). The floorplan now
+takes every pin from the committed pin file ``flow/lanier_fec/pins.txt``, so
+a later synthesis keeps them too. Release 1.0's pins differ: against 1.0,
+1.1 moved 378 of the 564 pins along their edges (not the egress pins on the
+notch).
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +271,10 @@ outline did not move. Take the pins from the 1.1 LEF.
      - West
      - Metal3
      - y 1,473.78 to 1,480.50
+   * - ``tdo_oe``
+     - West
+     - Metal3
+     - y 1,472.94
    * - ``core_clk``
      - South
      - Metal2
@@ -401,7 +411,7 @@ a reference pin: ``g_channel[2].u_ingress_framer.stall_limit[12]`` for
      - ``pclk``
      - 9.0
      - 20.0
-   * - ``tms``, ``tdi`` in, ``tdo`` out
+   * - ``tms``, ``tdi`` in, ``tdo``, ``tdo_oe`` out
      - ``tck``
      - 45.0
      - 45.0
@@ -630,6 +640,65 @@ window and queue.
 Lanier-FEC interfaces, section Memory BIST, gives the sequence and the bit
 of each SRAM.
 
+JTAG and revision
+-----------------
+
+Connect ``tdo_oe`` to the output enable of the TDO pad. It is 1 from the
+falling edge of ``tck`` in Shift-IR or Shift-DR until the falling edge in
+Exit1-IR or Exit1-DR, together with ``tdo``, so the pad drives the pin only
+while it carries shifted data and is at high impedance otherwise, as IEEE
+1149.1 asks of a chained device. ``trst_n`` low clears it at once, and it is
+held at 0 while ``test_mode`` is 1, so scan test never turns the TDO driver
+on. It has ``tdo``'s budget of 45 ns against ``tck`` in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Field
+     - Release 1.2
+     - Coding
+   * - IDCODE
+     - 0x24C4_6FFF
+     - Bits 31 to 28 count the revisions of the RTL: 1 for releases 1.0 and
+       1.1, 2 for 1.2. Part number 0x4C46, manufacturer field 0x7FF.
+   * - ``ID`` (APB 0x000)
+     - 0x4C46_0102
+     - Part number 0x4C46 in [31:16], then the major and minor number of
+       the release that brought the RTL. 1.0 and 1.1 read 0x4C46_0100.
+
+Spare cells
+-----------
+
+Both levels hold groups of 12 spare cells for metal-only changes: two
+``sg13g2_dfrbpq_1`` flops, two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``,
+two ``sg13g2_nor2_1``, a ``sg13g2_mux2_1``, a ``sg13g2_a22oi_1``, a
+``sg13g2_buf_2`` and the ``sg13g2_tielo`` that ties every input of the
+group, the flops' clock and reset included. Their outputs are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Spares
+     - Where
+   * - ``fec_channel``
+     - 22 groups, 264 cells
+     - 16 over the MAC array, 3 along the pin edge of each bank row
+   * - ``lanier_fec``
+     - 41 groups, 492 cells
+     - 8 in the strip, 5 at the corridor mouths, 11 in the band, 3 beside
+       the TAP, 4 beside the APB registers, 10 in the egress corner
+
+``runs/spares`` lists each spare with its cell, place and group. A change
+takes the nearest group: cut the inputs that it needs from the group's tie
+net (``spare_tie_gNN``) and join them to their signals, join the output to
+its loads, and for a flop join the clock to the nearest leaf net of its
+clock's tree and the reset to its domain's reset, or to 1 from a spare
+inverter whose input stays tied low. The Lanier-FEC plan, section Spare
+cells, gives the flow of such a change.
+
 Known limits
 ============
 
@@ -649,13 +718,12 @@ Known limits
 * The GDS holds no metal or Activ density fill. Your chip's fill must cover
   the block. No density rule was checked.
 * The top's sign-off DRC runs the kit's main rules, as the release bars do at
-  this size. The layout of this release also passed the kit's extra rules
-  once, in a run of its own (``make drc-extra``, record 16), with each
-  partition a black box there; the partition's own whole run checked it with
-  the same rules.
+  this size. The layout of release 1.1 also passed the kit's extra rules
+  once, in a run of its own (``make drc-extra``, record 16); the ECO of 1.2
+  was not checked with them at the top. The partition's whole run checks it
+  with the extra rules.
 * The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
-  not provided, and ``tdo`` is driven low outside the shift states. Give it
-  a tri-state pad if the board chains several devices.
+  not provided.
 * Signal integrity (coupling) is not analysed. After its last repair the
   top's finish stage warns that switching neighbours could put 30 macro
   inputs of the top over their slew limit, such as ``B_ADDR[2]`` of FIFO

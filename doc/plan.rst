@@ -586,6 +586,111 @@ chain lengths are recorded in ``runs/``.
 Memory BIST is started and read through the TAP and through APB. Its sequence is
 given in Lanier-FEC interfaces, section Memory BIST.
 
+Release 1.2 as an ECO
+=====================
+
+Release 1.2 adds the TDO output enable (``tdo_oe``) and a new revision in
+``ID`` and the IDCODE. It is made as an ECO on release 1.1's routed layouts,
+so that the placement, the pins and the outline that an integrator already
+has stay as they are.
+
+Start
+-----
+
+The RTL, the flow and the constraints in ``rtl/``, ``flow/`` and
+``constraints/`` stay those of release 1.1, so ``make`` rebuilds release
+1.1's layouts from them in ``build/fec_channel`` and ``build/lanier_fec``.
+The flow is deterministic at a pinned thread count, and the rebuilt DEFs are
+byte for byte those of release 1.1. The change of RTL, constraints and tests
+is a set of patches in ``eco/``, which ``make`` applies to a copy of the
+sources in ``build/eco/src``. A second ``make`` then builds each level of
+release 1.2 from that copy, with the same rules, into ``build/eco``. The
+start of each ECO is the rebuilt release 1.1 layout, so no netlist or
+database is committed.
+
+Top
+---
+
+The top's copy of the RTL is synthesized as any new RTL is.
+``scripts/eco_patch.py`` then compares that synthesis with release 1.1's.
+It simulates both netlists with the same 262,144 random values at every
+input port and at every output of a register, clock gate or macro, and takes
+each register or macro input, and each output port, whose values differ, as
+a changed point. Registers and ports that only the new netlist has are
+changed points too. For release 1.2 these are ``u_jtag_tap.dr_shift[28]``
+and ``[29]`` (the IDCODE version), ``u_apb_regs.prdata[1]`` (the ``ID``
+value), the new register ``u_jtag_tap.tdo_shifting`` and the port
+``tdo_oe``.
+
+A changed register whose new input differs from its old one exactly by the
+values of a net that release 1.1's database holds keeps its cone, and takes
+one gate between its old input and that net: an OR where the change only
+adds ones, an AND with an inverted input where it only removes them, an XOR
+otherwise. ``prdata[1]`` takes an OR with the decoded read of ``ID``, and
+``dr_shift[28]`` and ``[29]`` take the decoded Capture-DR of IDCODE, through
+a NOR with an inverted input and an OR. Where no such net exists, and for a
+new register or port, the new netlist's fan-in cone is copied. The copy
+stops at ports, registers and macros, and at any net whose simulated values
+equal those of a net of the database, so that the patch reuses the decoding
+that is already there. The new register takes its clock and reset from the
+nets of a register of release 1.1 that shares them in the new netlist, so
+that it hangs on a leaf of the existing ``tck`` tree.
+
+Each input of a new cell joins the copy of its signal, along the net's
+buffers, whose driver lies nearest the cell. Where every copy is driven from
+more than 150 um away, the input takes a buffer of its own beside the
+nearest pin of the signal, so that the long net gains one short branch. The
+random simulation finds the points and the nets; the equivalence check of
+the sign-off proves the patched netlist equal to the new synthesis.
+
+The ECO stage (``flow/eco.tcl``) applies the patch, places each new cell
+beside the register that it feeds, repairs slew and load on the patch's own
+nets with every other net held, adds the spare cells, and legalizes the new
+cells with every cell of release 1.1 locked. Only the nets whose pins
+changed are routed again; the router may move neighbours. ``tdo_oe`` is
+placed from the pin file below, on the west edge beside the JTAG pins.
+
+Partition
+---------
+
+The partition's RTL does not change. Its ECO adds spare cells only, with the
+same stage, and its timing views, abstract and hand-off are written again
+from the new layout.
+
+Spare cells
+-----------
+
+Each level has groups of 12 spare cells: two ``sg13g2_dfrbpq_1`` flops, two
+inverters, two NAND2, two NOR2, a MUX2, an AND-OR (``sg13g2_a22oi_1``), a
+``sg13g2_buf_2`` buffer, and the group's ``sg13g2_tielo``, which drives
+every input of the group, the flops' clock and reset included. Outputs are
+left open. The partition has 22 groups (264 cells, 1% of its 26,806 cells),
+16 over the MAC array and 6 along the pin edges of the two bank rows. The
+top has 41 groups (492 cells, 1% of its 49,233), in the strip, at the
+corridor mouths, in the band, in the egress corner, and beside the TAP and
+the APB registers. The stage writes the name, cell and place of every spare
+to ``spares.txt`` in the level's build folder; the release's lists are
+committed under ``runs/spares``.
+
+A metal-only change takes the spares of the nearest group. Cut each input
+that it needs from the group's tie net (``spare_tie_gNN``) and join it to
+its signal, and join the output to its loads. A spare flop's clock goes to
+the nearest leaf net of its clock's tree (``clknet_leaf_*``), and its reset
+to the reset net of its domain, or to 1 from a spare inverter whose input
+stays tied low. The change is then an ECO of the same kind on the new
+database (incremental global route, the touched nets' wires destroyed,
+detailed route), and its sign-off keeps ``base_layers`` in its frozen table.
+
+Pins
+----
+
+The top's pins are frozen in ``flow/lanier_fec/pins.txt``, which
+``scripts/pin_file.py`` writes from release 1.1's abstract and which adds
+``tdo_oe`` at the free Metal3 slot next to the JTAG pins. The floorplan
+places every port from the file and stops on a port that has no line in it,
+so that a later synthesis of new RTL moves no pin. With the file, release
+1.1's netlist gives release 1.1's top layout byte for byte.
+
 Sizes and margins
 =================
 
