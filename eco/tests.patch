@@ -185,9 +185,9 @@ index a050769..c3f7457 100644
  (``+verilator+rand+reset+2``). In the sign-off command's Verilator build the
 diff --git a/tb/lanier_fec_tb.sv b/tb/lanier_fec_tb.sv
 index 1fad7ac..d25b0f3 100644
---- a/tb/lanier_fec_tb.sv
-+++ b/tb/lanier_fec_tb.sv
-@@ -20,8 +20,8 @@ module lanier_fec_tb;
+--- a/tb/lanier_fec_tb.sv	2026-12-26 03:02:12.194350657 +0000
++++ b/tb/lanier_fec_tb.sv	2026-12-26 03:02:12.196259736 +0000
+@@ -20,8 +20,8 @@
    localparam int CH_SOURCE_COUNT = 'h14;
    localparam int CH_REPAIR_COUNT = 'h18;
    localparam int CH_ERROR_COUNT = 'h1C;
@@ -198,7 +198,28 @@ index 1fad7ac..d25b0f3 100644
  
    // TAP instructions
    localparam logic [3:0] IR_IDCODE = 4'b0001;
-@@ -99,7 +99,9 @@ module lanier_fec_tb;
+@@ -54,15 +54,18 @@
+   logic pclk = 1'b0;
+   logic tck = 1'b0;
+ 
++  // Hold core_clk and pclk where they are while clocks_held is 1
++  logic clocks_held = 1'b0;
++
+   initial begin
+     void'($value$plusargs("period_ns=%f", core_period));
+     #1.37;
+-    forever #(core_period / 2.0) core_clk = ~core_clk;
++    forever #(core_period / 2.0) core_clk = clocks_held ? core_clk : ~core_clk;
+   end
+ 
+   initial begin
+     #3.07;
+-    forever #10.0 pclk = ~pclk;
++    forever #10.0 pclk = clocks_held ? pclk : ~pclk;
+   end
+ 
+   initial begin
+@@ -99,7 +102,9 @@
    logic tms = 1'b1;
    logic tdi = 1'b0;
    logic test_mode = 1'b0;
@@ -208,7 +229,7 @@ index 1fad7ac..d25b0f3 100644
    wire [8:0] scan_out;
  
    initial begin
-@@ -154,7 +156,8 @@ module lanier_fec_tb;
+@@ -154,7 +159,8 @@
      .tms          (tms),
      .tdi          (tdi),
      .tdo          (tdo),
@@ -218,7 +239,7 @@ index 1fad7ac..d25b0f3 100644
      .test_mode    (test_mode),
      .scan_in      (9'd0),
      .scan_out     (scan_out)
-@@ -844,6 +847,74 @@ module lanier_fec_tb;
+@@ -844,6 +850,74 @@
    // tdo changes on the falling edge of tck only
    always @(tdo) if (checking && trst_n === 1'b1 && tck === 1'b1) fail("tdo changed while tck was high");
  
@@ -293,7 +314,7 @@ index 1fad7ac..d25b0f3 100644
    // Configuration
  
    task automatic wait_cycles(int count);
-@@ -2256,7 +2327,7 @@ module lanier_fec_tb;
+@@ -2256,7 +2330,7 @@
      // Scan capture: test_mode at 1 with scan_en at 0 leaves the registers and the configuration path working
      note("apb: registers and configuration transfer with test_mode at 1");
      enable(4'h0);
@@ -302,7 +323,7 @@ index 1fad7ac..d25b0f3 100644
      wait_cycles(8);
      apb_write(channel_register(2, CH_TS_STEP), 32'h0000_55AA);
      wait_transfer();
-@@ -2268,7 +2339,7 @@ module lanier_fec_tb;
+@@ -2268,7 +2342,7 @@
  
      // Leave scan_out unchecked. It is 0 only in the RTL, and once the chains are stitched it
      // carries the last flop of each chain, which holds functional data while scan_en is 0.
@@ -311,7 +332,7 @@ index 1fad7ac..d25b0f3 100644
      wait_cycles(8);
      pulse_core_reset();
      wait_core_back();
-@@ -2288,6 +2359,40 @@ module lanier_fec_tb;
+@@ -2288,6 +2362,40 @@
      wait_all_quiet(40000);
    endtask
  
@@ -352,7 +373,7 @@ index 1fad7ac..d25b0f3 100644
    task automatic run_mbist();
      logic [63:0] captured;
      logic [22:0] bist_status;
-@@ -2446,6 +2551,96 @@ module lanier_fec_tb;
+@@ -2446,6 +2554,101 @@
      apb_expect(REG_STATUS, 32'h0, 32'h1f);
      some_traffic(2);
      check_counters();
@@ -423,15 +444,20 @@ index 1fad7ac..d25b0f3 100644
 +    end
 +    tap_reset();
 +
-+    // Scan shift and scan capture never enable the TDO pad, whatever the TAP does
++    // Scan shift and scan capture never enable the TDO pad, whatever the TAP does.
++    // The core and APB clocks stop meanwhile: in a netlist with scan they would shift the
++    // chains and feed the partitions words that no mapper sends, and the TAP runs on tck alone.
 +    note("mbist: TAP scans in scan shift and scan capture");
 +    enable(4'h0);
++    @(negedge core_clk);
++    clocks_held = 1'b1;
 +    set_test_mode(1'b1);
 +    scan_en = 1'b1;
 +    tap_scans_held_off("scan shift");
 +    scan_en = 1'b0;
 +    tap_scans_held_off("scan capture");
 +    set_test_mode(1'b0);
++    clocks_held = 1'b0;
 +    wait_cycles(8);
 +    pulse_core_reset();
 +    wait_core_back();
@@ -449,7 +475,7 @@ index 1fad7ac..d25b0f3 100644
    endtask
  
    // Sequence
-@@ -2483,6 +2678,7 @@ module lanier_fec_tb;
+@@ -2483,6 +2686,7 @@
      if (egress_beats == 0 && test_name != "apb" && test_name != "mbist") fail("no egress beat was seen");
      note($sformatf("egress starts: %0d source packets appeared before their ADU was in, %0d of them while another channel was busy",
                     early_starts, early_busy));
