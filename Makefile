@@ -317,12 +317,18 @@ lef-compare-fails:
 	  echo "lef compare: an unlisted new pin passed"; exit 1; \
 	fi; grep -E '^lef compare: FAIL, .* is new' $(CHECKS)/lef_compare_fails.log
 
-# Checks of the ECO's layouts, as for the frozen ones
+# Checks of the ECO's layouts, as for the frozen ones, with the power of the ECO's sign-off runs
+ECO_POWER = FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \
+	FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_eco/power/instances.tsv
+
+.PHONY: eco-pictures
 eco-checks:
 	$(MAKE) $(ECO_VARIABLES) lef-compare lef-compare-fails
-	$(MAKE) $(ECO_VARIABLES) checks CHECK_STAGE=6_final \
-	  FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_eco/power/instances.tsv \
-	  FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_eco/power/instances.tsv
+	$(MAKE) $(ECO_VARIABLES) $(ECO_POWER) checks CHECK_STAGE=6_final
+
+# The README's pictures and IR maps of the ECO's layouts
+eco-pictures:
+	$(MAKE) $(ECO_VARIABLES) $(ECO_POWER) readme-picture ir-maps
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
