@@ -6,7 +6,8 @@ set database $build/3_place.odb
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 }
-source [file dirname [file normalize [info script]]]/../flow/$level/config.tcl
+set flow_dir [file normalize [file dirname [file normalize [info script]]]/../flow]
+source $flow_dir/$level/config.tcl
 
 set failures 0
 proc check {name ok detail} {
