@@ -159,12 +159,36 @@ pin, ``ing0_tdata[33]``, carries new antenna figures, because the router
 moved its net. ``make lef-compare-fails`` sees the comparison fail without
 ``tdo_oe`` listed.
 
-``make boundary-arcs BOUNDARY_BEFORE=build/fec_channel/views`` on the new
-partition views: every arc equals release 1.1's at each corner to the
-picosecond (slow: setup 1.765 ns at ``out_tready``, hold 1.258 ns at
-``scan_in[0]``, clock to output 1.815 to 4.868 ns; fast: hold 0.516 ns,
-clock to output 0.734 to 1.870 ns). The views differ only in the cell area
-they state.
+``make boundary-arcs BOUNDARY_BEFORE=build/fec_channel/views``, with the ECO's
+variables, set the new partition views beside release 1.1's. Every arc is
+the same at each corner to the picosecond, and the views differ only in the
+cell area that they state. The worst of each table, before (1.1) and after
+(1.2), in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc, before / after
+     - slow
+     - typical
+     - fast
+   * - Setup, worst (``out_tready``)
+     - 2.268 / 2.268
+     - 1.391 / 1.391
+     - 0.855 / 0.855
+   * - Hold, worst (``scan_in[0]``)
+     - 1.258 / 1.258
+     - 0.784 / 0.784
+     - 0.516 / 0.516
+   * - Clock to output, largest (``out_tdata[10]``)
+     - 4.868 / 4.868
+     - 2.969 / 2.969
+     - 1.870 / 1.870
+   * - Clock to output, smallest (``out_tuser[65]``)
+     - 1.815 / 1.815
+     - 1.117 / 1.117
+     - 0.734 / 0.734
 
 Checks
 ------

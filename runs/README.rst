@@ -218,6 +218,42 @@ are ideal. A record of each numbered run is in this folder.
      - 95, cleared
      - 0
      - 885,984
+   * - 18
+     - partition
+     - ECO: spare cells on 1.1's layout, whole sign-off, SIGNOFF PASS
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 468,425
+   * - 18
+     - top
+     - ECO, first patch (whole cones): route failed, 20 violations after 15 min
+     - n/a
+     - n/a
+     - n/a
+     - 44
+     - 20
+     - n/a
+   * - 18
+     - top
+     - ECO, second patch: whole sign-off failed electrical (3.2 ns slew), stopped
+     - +1.049 (flow)
+     - 0
+     - +0.150 (flow)
+     - 36, cleared
+     - 0
+     - 893,735
+   * - 18
+     - top
+     - ECO, third patch (gates on old inputs): whole sign-off, gate simulation failed on the bench's scan phase
+     - +0.974
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 893,641
 
 RTL freeze
 ==========
@@ -226,10 +262,14 @@ The RTL is frozen at commit db97099, the last change to ``rtl/``, which
 joined the partition scan chains to the top chains so that both levels'
 netlists give the partitions the same inputs as the RTL. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
-here.
+here. Release 1.2 changes the RTL as an ECO: ``rtl/`` stays frozen, and the
+change is ``eco/rtl.patch``, whose reason is IEEE 1149.1's inactive TDO
+outside the shift states (Design review, Findings of release 1.2).
 
 The figures of ``runs/signoff.csv`` were written by the sign-off command
 (``--record``): the partition's in its whole run of record 12, the top's in
 its whole run on the corner views (record 16). Until then the top's came from
 its whole run after hot-spot steps 1 and 2 (record 13), which the release run
-of 1.0 (record 15) met within 2%.
+of 1.0 (record 15) met within 2%. The rows of the ECO's configurations
+(``fec_channel_eco``, ``lanier_fec_eco``) were written by their whole runs of
+record 18.
