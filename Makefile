@@ -313,6 +313,7 @@ lef-compare:
 # Check that a new pin that is not listed fails the comparison
 lef-compare-fails:
 	test -n "$(T_START)"
+	mkdir -p $(CHECKS)
 	@if $(call lef_compare,$(TOP),$(T_START),$(T)) > $(CHECKS)/lef_compare_fails.log 2>&1; then \
 	  echo "lef compare: an unlisted new pin passed"; exit 1; \
 	fi; grep -E '^lef compare: FAIL, .* is new' $(CHECKS)/lef_compare_fails.log
