@@ -129,7 +129,7 @@ These come from the ECO of record 18, with the logs in
 flat runs found no pin over its slew or load limit, and the worst hold
 through a partition's port was +1.006 ns at slow, +0.588 ns at typical and
 +0.345 ns at fast. Sign-off's figures, which time both levels flat on its
-own extraction, are in the README.
+own extraction, are in the README and in the release run (record 19).
 
 Outline and placement
 =====================

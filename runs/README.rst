@@ -254,6 +254,24 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 0
      - 893,641
+   * - 19
+     - partition
+     - release run 1.2, clean clone, SIGNOFF PASS
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 468,425
+   * - 19
+     - top
+     - release run 1.2, clean clone, SIGNOFF PASS
+     - +0.974
+     - 0
+     - +0.145
+     - 0
+     - 0
+     - 893,641
 
 RTL freeze
 ==========
