@@ -5,6 +5,7 @@ ROUTER := laypnr
 SIMULATOR := poppy
 EQUIV := eqcheck
 PICTURE := openroad
+EXTRACTOR := openroad
 
 THREADS ?= 4
 
@@ -38,7 +39,7 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --threads $(THREADS) $(if $(4),--
 equivalence = tools/equivalence.sh '$(1)' '$(2)' '$(abspath $(3))' '$(4)' '$(5)' '$(6)' '$(7)'
 
 # Installed commands that the flow needs
-TOOL_COMMANDS := $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV) $(PICTURE) signoff
+TOOL_COMMANDS := $(SYNTH) $(ROUTER) $(SIMULATOR) $(EQUIV) $(PICTURE) $(EXTRACTOR) klayout signoff
 
 .PHONY: tools-check
 tools-check:
