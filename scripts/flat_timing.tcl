@@ -228,6 +228,13 @@ if {$over} {
   puts "flat: ok, no pin over its slew or load limit"
 }
 
+# Note the pin nearest its slew limit
+with_output_to_variable nearest {report_check_types -max_slew -digits 3}
+if {![regexp -line {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $nearest -> pin limit slew slack]} {
+  fail "cannot read the slew report"
+}
+puts "flat: least slew slack $slack ns at $pin, slew $slew ns against $limit ns"
+
 # Worst paths across the partitions' ports: those that start or end inside a partition and
 # cross its edge, clock pins left out
 if {[llength $instances]} {
