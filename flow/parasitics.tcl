@@ -3,6 +3,9 @@
 source [file dirname [info script]]/common.tcl
 
 set out $build/spef
+if {[info exists ::env(FLOW_SPEF_DIR)]} {
+  set out $::env(FLOW_SPEF_DIR)
+}
 file mkdir $out
 set nominal $out/${level}_typical.spef
 file delete -force $nominal
@@ -22,6 +25,33 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
     puts [format "parasitics: %s %.2f ohm a cut" [$layer getName] [$layer getResistance]]
   }
+}
+
+# Take the fill in as metal of a grounded net.
+# Floating fill couples less than grounded metal, so this bounds the fill's capacitance.
+if {[info exists ::env(FLOW_FILL_SHAPES)]} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set fill [odb::dbNet_create $block FILL_BOUND]
+  $fill setSpecial
+  $fill setSigType GROUND
+  set wire [odb::dbSWire_create $fill ROUTED]
+  set shapes 0
+  set handle [open $::env(FLOW_FILL_SHAPES)]
+  while {[gets $handle line] >= 0} {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || ![string is integer -strict $y2]} {
+      error "unreadable fill shape: $line"
+    }
+    odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 FILLWIRE
+    incr shapes
+  }
+  close $handle
+  if {!$shapes} {
+    error "no fill shapes in $::env(FLOW_FILL_SHAPES)"
+  }
+  puts "parasitics: $shapes fill shapes taken in as grounded metal"
 }
 
 # Extract on the kit's nominal rules

@@ -57,6 +57,11 @@ parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--layout-inputs", nargs="+", required=True)
 parser.add_argument("--sdc-script", required=True)
 parser.add_argument("--final-log", default="6_finish.log", help="log of the stage that wrote 6_final")
+parser.add_argument("--gds", nargs=2, metavar=("SCRIPT", "LOG"), help="script and log that wrote 6_final.gds, if not the stage's")
+parser.add_argument("--extraction", nargs=2, default=["flow/extract.tcl", "extract_{corner}.log"], metavar=("SCRIPT", "LOG"),
+                    help="script of each corner's extraction and its log, with {corner} for the corner")
+parser.add_argument("--rules", help="one rules file for every corner, whose capacitance --capacitance scales")
+parser.add_argument("--capacitance", nargs="*", default=[], metavar="CORNER=FACTOR")
 options = parser.parse_args()
 
 out = shown(options.out)
@@ -70,15 +75,16 @@ entries = []
 for name, build, finish in options.level:
     build = shown(build)
     views = build / "views"
-    entries.append((f"{name}.gds", build / "6_final.gds", finish, build / options.final_log, layout_inputs))
+    gds_script, gds_log = options.gds or (finish, options.final_log)
+    entries.append((f"{name}.gds", build / "6_final.gds", gds_script, build / gds_log, layout_inputs))
     entries.append((f"{name}.v", build / "6_final.v", finish, build / options.final_log, layout_inputs))
     entries.append((f"{name}.lef", views / f"{name}.lef", "flow/views.tcl", build / "views_slow.log", layout_inputs))
     for corner in options.corners:
         entries.append((f"{name}_{corner}.lib", views / f"{name}_{corner}.lib", "flow/views.tcl",
                         build / f"views_{corner}.log", layout_inputs))
     for corner in options.corners:
-        entries.append((f"{name}_{corner}.spef", build / "spef" / f"{name}_{corner}.spef", "flow/extract.tcl",
-                        build / f"extract_{corner}.log", layout_inputs))
+        entries.append((f"{name}_{corner}.spef", build / "spef" / f"{name}_{corner}.spef", options.extraction[0],
+                        build / options.extraction[1].format(corner=corner), layout_inputs))
     for mode in options.modes:
         file = f"{name}_{mode}.sdc"
         entries.append((file, None, options.sdc_script, work / f"{file}.log", layout_inputs + [options.sdc_script]))
@@ -101,7 +107,7 @@ for name, build, finish in options.level:
     build = shown(build)
     for corner in options.corners:
         spef = build / "spef" / f"{name}_{corner}.spef"
-        rules = build / "spef" / f"{name}_{corner}.rules"
+        rules = Path(options.rules) if options.rules else build / "spef" / f"{name}_{corner}.rules"
         log = build / f"views_{corner}.log"
         read = [line.split(None, 2)[2].strip() for line in log.read_text().splitlines()
                 if line.startswith("views: parasitics ")]
@@ -128,6 +134,19 @@ for file, source, script, log, inputs in entries:
 rows = []
 for file, source, script, log, inputs in entries:
     rows.append((file, sha256(out / file), f"{script}, {log}", commit_of(inputs)))
+if options.rules:
+    factors = dict(item.split("=", 1) for item in options.capacitance)
+    scaled = ", ".join(f"{corner} at {factor}" for corner, factor in factors.items())
+    extraction_text = f"""Each level's routed layout is extracted once by {options.extraction[0]}, on the rules named
+below with the technology LEF's via resistances. That extraction is the typical corner's, and
+the other corners scale every capacitance of it ({scaled}). Each file is the corner's
+hand-off SPEF, the parasitics of its Liberty view (checked in each view's log) and those that
+make flat-timing reads."""
+else:
+    extraction_text = f"""Each level's routed layout is extracted once for each corner by {options.extraction[0]}: slow on
+the maximum RC, fast on the minimum, typical on the nominal. That one file is the corner's
+hand-off SPEF, the parasitics of its Liberty view (checked in each view's log) and those that
+make flat-timing reads."""
 head = git("log", "-1", "--format=%h %s")
 checkout = f"{head}, with local changes" if git("status", "--porcelain", "--untracked-files=no") else head
 text = f"""Lanier-FEC hand-off
@@ -143,10 +162,7 @@ Made by names the script and the log of that run.
 Parasitics
 ----------
 
-Each level's routed layout is extracted once for each corner by flow/extract.tcl: slow on
-the maximum RC, fast on the minimum, typical on the nominal. That one file is the corner's
-hand-off SPEF, the parasitics of its Liberty view (checked in each view's log) and those that
-make flat-timing reads.
+{extraction_text}
 
 {table(("Level and corner", "Extraction", "SHA-256 (first 16)", "Rules", "SHA-256 (first 16)", "Read by"), extractions)}
 """

@@ -1,0 +1,116 @@
+# Tape-out ECO on a routed layout
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/corners.tcl
+if {[info exists partition_lib]} {
+  source $flow_dir/top_corners.tcl
+}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set start $::env(FLOW_START)
+
+# Open the routed layout of the last release
+read_corner_views
+read_db $start/6_final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_layout_rules
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Note every cell's master and place, fill aside
+set cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+puts "tapeout: [dict size $cells] cells in the start layout"
+
+# Repair the nets that switching neighbours can throw.
+# FLOW_TAPEOUT_REPAIR names the script, which works on this session's routed layout.
+if {[info exists ::env(FLOW_TAPEOUT_REPAIR)]} {
+  source $::env(FLOW_TAPEOUT_REPAIR)
+}
+
+# Check that no cell of the start moved, changed or went
+set moved 0
+set changed 0
+set removed 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![dict exists $cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  }
+}
+foreach name [dict keys $cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "tapeout: $added cells added, $removed removed, $changed resized, $moved moved, fill aside"
+if {$removed || $changed || $moved} {
+  error "tapeout: cells of the start layout were removed, resized or moved"
+}
+
+# Check the placement, the routes and the antennas
+set placement_report $build/reports/6_final.placement.rpt
+set misplaced 0
+if {[catch {check_placement -verbose -report_file_name $placement_report} message]} {
+  puts $message
+  if {![regexp {(\d+)} $message -> misplaced] || $misplaced == 0} {
+    set misplaced 1
+  }
+}
+set drc_report $build/reports/6_final.drc.rpt
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set antennas [check_antennas -report_file $build/reports/6_final.antenna.rpt]
+puts "6_final: $misplaced placement violations, $violations routing violations, $antennas antenna violations"
+if {$misplaced || $violations || $antennas} {
+  write_db $build/6_tapeout_failed.odb
+  error "tapeout: the layout fails its checks, saved as 6_tapeout_failed.odb"
+}
+
+# Save the final database, DEF and netlist
+save_stage 6_final
+write_verilog -remove_cells $fill_cells $build/6_final.v
+write_sdc $build/6_final.sdc
+file copy -force $start/scan_chains.txt $build/scan_chains.txt
+
+# Merge the cells' and the SRAMs' layouts, and the filled partition's at the top, into the
+# stream that the fill step takes
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set streams [list $platform/gds/sg13g2_stdcell.gds]
+foreach master $sram_masters {
+  lappend lefs [sram_view lef $master.lef]
+  lappend streams [sram_view gds $master.gds]
+}
+if {[info exists partition_lef]} {
+  if {![file exists $partition_gds]} {
+    error "no partition layout $partition_gds"
+  }
+  lappend lefs $partition_lef
+  lappend streams $partition_gds
+}
+set empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+exec klayout -zz -r $flow_dir/gds_merge.py \
+  -rd design=$build/6_final.def -rd lefs=$lefs -rd gds=$streams \
+  -rd layer_map=$platform/sg13g2.map -rd allow_empty=$empty_cells \
+  -rd out=$build/6_unfilled.gds >@ stdout 2>@ stderr
+puts "tapeout: $level saved, stream 6_unfilled.gds"

@@ -1,0 +1,119 @@
+# Release 1.3 of the top: release 1.2's layout with a buffer at each SRAM input that switching
+# neighbours could slow past its limit, and density fill in its stream
+include = "signoff/lanier_fec.limits.toml"
+design = "build/eco/src/design.json"
+
+# The flat layout of the top holds about 115,000 cells
+patience = 3
+
+[files]
+synth = "build/eco/lanier_fec/synth/synth.v"
+def = "build/tapeout/lanier_fec/6_final.def"
+gds = "build/tapeout/lanier_fec/6_final.gds"
+
+# The repair buffers 30 FIFO SRAM inputs beside their pins, one with a spare buffer and 29 with
+# new ones. Their drivers' own edges are too slow for the pins, so no change of metal alone
+# cures them, and the cells and connections of release 1.2 (base_layers, netlist) cannot stay
+# as they were. Every cell of release 1.2 keeps its place, size and logic.
+[frozen]
+start = "build/eco/lanier_fec/6_final.def"
+keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "30 FIFO SRAM inputs get a buffer beside the pin, 29 new and one spare, and density fill goes into the stream alone"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["build/eco/src/constraints/lanier_fec.sdc"]
+
+# Power over the sustained virus window of the workload run, all four channels at line rate
+[power]
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "fec_channel"
+lef = "build/tapeout/fec_channel/views/fec_channel.lef"
+gds = "build/tapeout/fec_channel/6_final.gds"
+lib = { slow = "build/tapeout/fec_channel/views/fec_channel_slow.lib", typical = "build/tapeout/fec_channel/views/fec_channel_typical.lib", fast = "build/tapeout/fec_channel/views/fec_channel_fast.lib" }
+report = "build/signoff/fec_channel_tapeout/report.json"
+
+# The TDO output enable takes TDO's budget in every mode
+[[timing.port]]
+name = ["tdo_oe"]
+output_ns = [0.0, 45.0]
+
+# Scan ports carry nothing outside shift, where the locked 40% applies. In func and mbist
+# they get 10% of the period outside, because a chain may end far from its pin.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The main rules and density only: the extra rules take over an hour on a die of this size,
+# and make drc-extra runs them on their own
+[decks]
+extra_rules = false
+density = true
+
+# Crossings between the three asynchronous clocks
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "raw resets, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["control_stage", "u_core_reset_sync.held"]
+modes = ["func", "mbist"]
+reason = "the core's reset (the synchronized reset ANDed with its control-region stage) is taken into the pclk domain through a reset synchronizer, so that STATUS[0] and pslverr see it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP directly; trst_n is released at a falling edge of tck, as the specification requires"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.core_ack", "u_cfg_sync.core_loaded", "u_cfg_sync.core_read_ack", "u_cfg_sync.read_request", "u_cfg_sync.request", "u_jtag_tap.core_ack", "u_jtag_tap.start_request", "u_mbist_sequencer.status"]
+reason = "request, acknowledge and status bits of the configuration, counter-read and BIST handshakes, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.start_functional", "u_cfg_sync.core_hold_counter", "u_cfg_sync.core_hold_bist", "u_cfg_sync.hold_ts_step", "u_cfg_sync.hold_stall_limit", "u_cfg_sync.hold_source_ssrc", "u_cfg_sync.hold_source_pt", "u_cfg_sync.hold_repair_ssrc", "u_cfg_sync.hold_repair_pt", "u_cfg_sync.hold_ratio", "u_cfg_sync.hold_select", "u_cfg_sync.hold_flow_id", "u_cfg_sync.hold_enable", "u_cfg_sync.hold_dt", "u_cfg_sync.hold_clear", "u_cfg_sync.hold_bist", "u_cfg_sync.hold_functional"]
+reason = "configuration, counter and BIST words held stable by the sending side from request to acknowledge, loaded on the synchronized request"
+
+# Targets of the ECO: no cell of release 1.2 moves, changes size or is removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
