@@ -1,0 +1,359 @@
+# Density fill with the kit's filler
+
+import concurrent.futures
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+import pya
+
+start = time.time()
+
+
+def say(text):
+    print(f"fill: [{time.time() - start:7.1f} s] {text}", flush=True)
+
+
+def stop(text):
+    print(f"fill: error: {text}", flush=True)
+    sys.exit(1)
+
+
+# Check inputs
+settings = globals()
+gds = settings.get("gds")
+out = settings.get("out")
+if not gds or not out:
+    stop("give -rd gds=LAYOUT and -rd out=FILLED")
+partition = settings.get("partition", "")
+partition_gds = settings.get("partition_gds", "")
+macros = re.compile(settings.get("macros", r"RM_IHPSG13_\w+"))
+# Fill keeps 1.2 um from the die edge, and 3.1 um on the top metals, so that a parent's
+# shapes right at the edge still keep every fill spacing
+margin = float(settings.get("margin", "1.2"))
+top_margin = float(settings.get("top_margin", "3.1"))
+tile = float(settings.get("tile", "0"))
+# Spacing of the own metal fill. Wider spacing keeps crowded areas under the 75% window limit.
+metal_spacing = float(settings.get("metal_spacing", "0.5"))
+jobs = int(settings.get("jobs", "4"))
+kit_metal = settings.get("kit_metal", "0") == "1"
+keep_clear = settings.get("keep_clear", "").split()
+work = pathlib.Path(settings.get("work", str(pathlib.Path(out).with_suffix("")) + "_work"))
+
+kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+filler = kit / "libs.tech/klayout/tech/scripts/filler.py"
+needed = [gds, filler] + [kit / f"libs.tech/klayout/tech/macros/sg13g2_filler_{step}.lym"
+                          for step in ("ActGatP", "Metal", "TopMetal")]
+if partition:
+    needed.append(partition_gds)
+for path in needed:
+    if not path or not pathlib.Path(path).is_file():
+        stop(f"missing input {path or 'partition_gds'}")
+work.mkdir(parents=True, exist_ok=True)
+
+# Read the layout
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+say(f"read {gds}: top cell {top.name}, {layout.cells()} cells")
+
+# Swap in the filled partition
+if partition:
+    if layout.cell(partition) is None:
+        stop(f"{gds} holds no cell {partition}")
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(partition_gds, options)
+    top = layout.cell(top.name)
+    if len(layout.top_cells()) != 1:
+        stop("the partition swap left more than one top cell")
+    say(f"swapped in {partition} from {partition_gds}")
+
+# Layers of the kit's fill: drawing, filler and nofill datatypes
+fill_layers = {
+    "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30,
+    "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
+}
+boundary = layout.layer(189, 4)
+edge_seal = layout.layer(39, 0)
+
+# Find the die
+die = pya.Region(top.shapes(boundary)).bbox()
+if die.empty():
+    die = top.bbox()
+say(f"die {die.to_dtype(layout.dbu)}")
+
+# Collect placed cells by kind
+blocks = {}
+cells = pya.Region()
+outline_missing = set()
+for instance in top.each_inst():
+    child = instance.cell
+    if child.name.startswith("VIA") or child.name.startswith("via"):
+        continue
+    box = instance.bbox()
+    if macros.fullmatch(child.name) or child.name == partition:
+        blocks.setdefault(child.cell_index(), []).append(box)
+        continue
+    outline = pya.Region(child.shapes(boundary)).bbox()
+    if outline.empty():
+        outline_missing.add(child.name)
+        cells.insert(box)
+    else:
+        cells.insert(outline.transformed(instance.cplx_trans))
+cells.merge()
+if outline_missing:
+    say("no outline (189/4) in " + " ".join(sorted(outline_missing)) + ", their boxes are used")
+say(f"standard cells: {cells.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of outlines")
+
+# Keep fill out of the blocks on every layer they draw or fill
+keep_out = {name: pya.Region() for name in fill_layers}
+keep_out["Activ"] += cells
+keep_out["GatPoly"] += cells
+for index, boxes in blocks.items():
+    block = layout.cell(index)
+    drawn = []
+    for name, number in fill_layers.items():
+        used = False
+        for datatype in (0, 22):
+            layer = layout.find_layer(number, datatype)
+            if layer is not None and not block.bbox_per_layer(layer).empty():
+                used = True
+        if used or name in ("Activ", "GatPoly"):
+            drawn.append(name)
+            for box in boxes:
+                keep_out[name].insert(box)
+    say(f"{len(boxes)} x {block.name}: no fill on {' '.join(drawn)}")
+
+# Leave the layers that the parent routes over this block
+for name in keep_clear:
+    if name not in keep_out:
+        stop(f"unknown layer {name} in keep_clear")
+    keep_out[name].insert(die)
+    say(f"no fill on {name}, which the parent routes over this block")
+
+# Mark the keep-outs for the kit
+for name, region in keep_out.items():
+    layer = layout.layer(fill_layers[name], 23)
+    top.shapes(layer).insert(region.merged())
+
+
+def frame(area):
+    return pya.Region(area.enlarged(2000, 2000)) - pya.Region(area)
+
+
+def inset(box, distance):
+    steps = int(round(distance / layout.dbu))
+    return box.enlarged(-steps, -steps)
+
+
+# Cut the die into pieces for the kit
+# The top metals go in one piece, since their fill is cheap and needs 3 um to the die edge.
+# The rest goes in tiles with 1.2 um between them, which is above every fill-to-fill
+# spacing of the kit's patterns, so that tiles filled apart cannot clash.
+inner = inset(die, margin)
+covered = keep_out["Activ"] & keep_out["GatPoly"]
+if kit_metal:
+    for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+        covered &= keep_out[name]
+flags = ["no_topmetal"] if kit_metal else ["no_topmetal", "no_metal"]
+pieces = [(inset(die, top_margin), ["no_activ", "no_metal"])]
+if tile <= 0:
+    pieces.append((inner, flags))
+else:
+    step = int(round(tile / layout.dbu))
+    gap = int(round(0.6 / layout.dbu))
+    for x in range(inner.left, inner.right, step):
+        for y in range(inner.bottom, inner.top, step):
+            box = pya.Box(x, y, min(x + step, inner.right), min(y + step, inner.top))
+            if (pya.Region(box) - covered).is_empty():
+                continue
+            pieces.append((box.enlarged(-gap, -gap), flags))
+
+# Write each piece flat, with only the layers that the kit's steps read
+# Shapes are taken where fill can go and 3 um round it, so that the kit's flat steps skip
+# the inside of the cell rows, the blocks and the partitions.
+kit_layers = {
+    "no_activ": [(1, 0), (1, 22), (5, 0), (5, 22), (6, 0), (7, 21), (14, 0), (28, 0), (31, 0),
+                 (46, 21)],
+    "no_metal": [(number, datatype) for number in (8, 10, 30, 50, 67) for datatype in (0, 22, 24)],
+    "no_topmetal": [(number, datatype) for number in (126, 134) for datatype in (0, 22, 24)],
+}
+halo = int(round(10.0 / layout.dbu))
+scratch = []
+for number, (piece, flags) in enumerate(pieces):
+    source = work / f"piece{number}.gds"
+    result = work / f"piece{number}_filled.gds"
+    log = work / f"piece{number}.log"
+    window = pya.Region(piece.enlarged(halo, halo))
+    blocked = covered if "no_activ" not in flags else pya.Region()
+    near = ((pya.Region(piece) - blocked).sized(int(round(3.0 / layout.dbu)))) & window
+    layers = [(26, 0), (160, 0)]
+    for skip, entries in kit_layers.items():
+        if skip not in flags:
+            layers += entries
+    markers = [(fill_layers[name], 23) for name in fill_layers]
+    piece_layout = pya.Layout()
+    piece_layout.dbu = layout.dbu
+    piece_top = piece_layout.create_cell(top.name)
+    for layer_number, datatype in layers + markers:
+        layer = layout.find_layer(layer_number, datatype)
+        if layer is None:
+            continue
+        reach = window if datatype == 23 else near
+        region = pya.Region(pya.RecursiveShapeIterator(layout, top, layer, reach, True))
+        piece_top.shapes(piece_layout.layer(layer_number, datatype)).insert(region & window)
+    piece_top.shapes(piece_layout.layer(39, 0)).insert(frame(piece))
+    piece_layout.write(str(source))
+    scratch.append((source, result, log, flags))
+say(f"wrote {len(scratch)} pieces for the kit in {work}")
+
+
+# Run the kit's filler
+environment = dict(os.environ, PDK="ihp-sg13g2",
+                   KLAYOUT_PATH=str(kit / "libs.tech/klayout"))
+
+
+def run_kit(source, result, log, flags):
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(filler),
+               "-rd", f"output_file={result}"]
+    for flag in flags:
+        command += ["-rd", flag]
+    command.append(str(source))
+    begin = time.time()
+    with open(log, "w") as stream:
+        status = subprocess.run(command, env=environment, stdout=stream,
+                                stderr=subprocess.STDOUT).returncode
+    return status, time.time() - begin
+
+
+failed = []
+with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+    runs = {pool.submit(run_kit, *entry): entry for entry in scratch}
+    for done in concurrent.futures.as_completed(runs):
+        source, result, log, flags = runs[done]
+        status, seconds = done.result()
+        if status != 0 or not result.is_file():
+            failed.append(str(log))
+        say(f"kit filled {source.name} in {seconds:.0f} s")
+if failed:
+    stop("the kit's filler failed, see " + " ".join(failed))
+
+# Reload the clean design
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+if partition:
+    options = pya.LoadLayoutOptions()
+    options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(partition_gds, options)
+    top = layout.cell(top.name)
+
+# Copy the kit's fill shapes flat into the top cell
+added = {}
+for source, result, log, flags in scratch:
+    filled = pya.Layout()
+    filled.read(str(result))
+    filled_top = filled.top_cell()
+    for name, number in fill_layers.items():
+        layer = filled.find_layer(number, 22)
+        if layer is None:
+            continue
+        shapes = filled_top.begin_shapes_rec(layer)
+        shapes.unselect_all_cells()
+        shapes.select_cells("*FILL_CELL*")
+        region = pya.Region(shapes)
+        top.shapes(layout.layer(number, 22)).insert(region)
+        added[name] = added.get(name, 0) + region.count()
+for name in fill_layers:
+    say(f"{name}: {added.get(name, 0)} fill shapes")
+if sum(added.values()) == 0:
+    stop("the kit's filler produced no shapes")
+
+# Fill the metals and top up Activ with own shapes
+# The kit's metal pattern, 3.5 to 4 um squares on a 5 to 6 um grid, leaves a routed block at
+# 21 to 27% on Metal1 to Metal5 against the 35% that Mn.j asks, and the gaps it leaves are too
+# narrow for more. Its Activ pattern fits few places in the rings round the cell rows. Own
+# shapes of 1 to 4.4 um (squares, then strips of either direction, then 1 um squares) go
+# into what is left, each size into the remains of the one before. Each shape's footprint
+# carries half the fill-to-fill spacing, so footprints may abut.
+def layer_region(number, datatype, near):
+    layer = layout.find_layer(number, datatype)
+    if layer is None:
+        return pya.Region()
+    return pya.Region(pya.RecursiveShapeIterator(layout, top, layer, near, True))
+
+
+def band(region, distance):
+    steps = int(round(distance / layout.dbu))
+    return region.sized(steps) - region.sized(-steps)
+
+
+def grown(region, distance):
+    return region.sized(int(round(distance / layout.dbu)))
+
+
+def fill_squares(room, number, sizes, spacing):
+    holder = layout.create_cell("TOP_UP")
+    layer = layout.layer(number, 22)
+    half = int(round(spacing / 2 / layout.dbu))
+    for width, height in sizes:
+        square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
+        right = int(round(width / layout.dbu))
+        top_edge = int(round(height / layout.dbu))
+        square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
+        before = holder.child_instances()
+        holder.fill_region(room & grid, square.cell_index(),
+                           pya.Box(-half, -half, right + half, top_edge + half))
+        if holder.child_instances() > before:
+            room -= pya.Region(holder.begin_shapes_rec(layer)).sized(half)
+    shapes = pya.Region(holder.begin_shapes_rec(layer))
+    count = shapes.count()
+    top.shapes(layer).insert(shapes)
+    layout.delete_cell_rec(holder.cell_index())
+    return count
+
+
+# Split the die into tiles of 100 um, one database unit apart, for the fill search
+step = int(round(100.0 / layout.dbu))
+grid = pya.Region()
+for x in range(die.left, die.right, step):
+    for y in range(die.bottom, die.top, step):
+        grid.insert(pya.Box(x, y, min(x + step, die.right) - 1, min(y + step, die.top) - 1))
+
+# Fill Metal1 to Metal5
+area = pya.Region(inner)
+shapes_metal = ((4.4, 4.4), (2.0, 2.0), (4.4, 1.0), (1.0, 4.4), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0))
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    number = fill_layers[name]
+    room = area - keep_out[name]
+    near = room.sized(int(round(2.0 / layout.dbu)))
+    room -= grown(layer_region(number, 0, near) + layer_region(number, 2, near), 0.43 - 0.25)
+    room -= grown(layer_region(number, 22, near), 0.25)
+    room -= grown(layer_region(26, 0, near), 1.0 - 0.25)
+    count = fill_squares(room, number, shapes_metal, metal_spacing)
+    say(f"{name}: {count} own fill shapes")
+    added[name] = added.get(name, 0) + count
+
+# Top up Activ
+room = area - keep_out["Activ"]
+near = room.sized(int(round(2.0 / layout.dbu)))
+room -= grown(layer_region(1, 22, near), 0.3)
+room -= grown(layer_region(5, 0, near) + layer_region(6, 0, near) + layer_region(5, 22, near), 1.1 - 0.3)
+room -= band(layer_region(31, 0, near) + layer_region(32, 0, near), 1.0 - 0.3)
+room -= band(layer_region(46, 21, near), 1.5 - 0.3)
+room -= grown(layer_region(26, 0, near), 1.0 - 0.3)
+room -= grown(layer_region(1, 0, near), 0.43 - 0.3)
+count = fill_squares(room, 1, ((4.0, 4.0), (2.0, 2.0), (4.0, 1.0), (1.0, 4.0), (1.0, 1.0)), 0.6)
+say(f"Activ: {count} own fill shapes")
+added["Activ"] += count
+
+# Write the filled layout
+for name in fill_layers:
+    say(f"{name}: {added.get(name, 0)} fill shapes in all")
+pathlib.Path(out).parent.mkdir(parents=True, exist_ok=True)
+layout.write(out)
+say(f"wrote {out}")
