@@ -34,6 +34,91 @@ if {[info exists ::env(FLOW_TAPEOUT_REPAIR)]} {
   source $::env(FLOW_TAPEOUT_REPAIR)
 }
 
+# Swap fill cells for decap cells of the same width.
+# The rows are full of fill cells, over which no Activ fill may lie, so the level's Activ stays
+# under the kit's global minimum of 35%. A decap cell holds more Activ than the fill cell that
+# it replaces. Swaps that the router's check flags are taken back.
+if {[info exists ::env(FLOW_TAPEOUT_DECAP)]} {
+  set swaps {sg13g2_fill_4 {sg13g2_decap_4} sg13g2_fill_8 {sg13g2_decap_4 sg13g2_decap_4}}
+  set db [ord::get_db]
+  set vdd [$block findNet VDD]
+  set vss [$block findNet VSS]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $swaps $master_name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$inst getOrient]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set parts {}
+    foreach decap_name [dict get $swaps $master_name] {
+      set master [$db findMaster $decap_name]
+      set decap [odb::dbInst_create $block $master DECAP_[llength $swapped]_[llength $parts]]
+      $decap setOrient $orient
+      $decap setLocation $x $y
+      $decap setPlacementStatus PLACED
+      [$decap findITerm VDD] connect $vdd
+      [$decap findITerm VSS] connect $vss
+      incr x [$master getWidth]
+      lappend parts $decap
+    }
+    lappend swapped [list $name $master_name $parts]
+  }
+  puts "tapeout: [llength $swapped] fill cells swapped for decap cells"
+
+  # Take back each swap that a routing violation touches
+  set drc_report $build/reports/6_decap.drc.rpt
+  drt::check_drc -output_file $drc_report
+  set file [open $drc_report]
+  set boxes [regexp -all -inline -line {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $file]]
+  close $file
+  set dbu [$block getDbUnitsPerMicron]
+  set taken_back 0
+  foreach swap $swapped {
+    lassign $swap name master_name parts
+    set hit 0
+    foreach decap $parts {
+      set cell [$decap getBBox]
+      foreach {match x1 y1 x2 y2} $boxes {
+        if {$x1 * $dbu <= [$cell xMax] + 200 && $x2 * $dbu >= [$cell xMin] - 200 &&
+            $y1 * $dbu <= [$cell yMax] + 200 && $y2 * $dbu >= [$cell yMin] - 200} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    set first [lindex $parts 0]
+    set x [[$first getBBox] xMin]
+    set y [[$first getBBox] yMin]
+    set orient [$first getOrient]
+    foreach decap $parts {
+      odb::dbInst_destroy $decap
+    }
+    set fill [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $fill setOrient $orient
+    $fill setLocation $x $y
+    $fill setPlacementStatus PLACED
+    foreach {pin net} [list VDD $vdd VSS $vss] {
+      if {[$fill findITerm $pin] ne "NULL"} {
+        [$fill findITerm $pin] connect $net
+      }
+    }
+    incr taken_back
+  }
+  puts "tapeout: [llength $boxes] routing violations after the swap, $taken_back swaps taken back"
+}
+
 # Check that no cell of the start moved, changed or went
 set moved 0
 set changed 0

@@ -1,4 +1,5 @@
-# Release 1.3 of the partition: release 1.2's layout as it stands, with density fill in its stream
+# Release 1.3 of the partition: release 1.2's layout with decap cells in place of most fill cells,
+# and density fill in its stream
 include = "signoff/fec_channel.limits.toml"
 design = "build/eco/src/designs/fec_channel.json"
 
@@ -7,12 +8,14 @@ synth = "build/fec_channel/synth/synth.v"
 def = "build/tapeout/fec_channel/6_final.def"
 gds = "build/tapeout/fec_channel/6_final.gds"
 
-# The ECO changes no cell, net or wire of release 1.2. Fill lies in the stream alone.
+# The ECO changes no cell, net or wire of release 1.2. Fill cells of four and eight sites become
+# decap cells of the same width, which carry the Activ that the kit's density rules ask, and
+# density fill lies in the stream alone.
 [frozen]
 start = "build/eco/fec_channel/6_final.def"
-keep = ["netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline", "ports"]
+keep = ["netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.3 adds density fill to the partition's stream and changes nothing of its database"
+reason = "fill cells become decap cells of the same width for Activ density, so base_layers cannot hold; density fill goes into the stream alone"
 
 [[mode]]
 name = "func"
