@@ -50,7 +50,7 @@ PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff drc-extra clean
 
-all: partition top handoff eco
+all: partition top handoff eco tapeout
 
 # Partition
 synth-partition: $(P)/synth/synth.v
@@ -88,6 +88,15 @@ $(P)/5_2_route.odb: $(P)/4_cts.odb $(call src,flow/route.tcl)
 ifeq ($(P_START),)
 $(P)/6_final.def $(P)/6_final.gds &: $(P)/5_2_route.odb $(call src,flow/finish.tcl flow/gds_merge.py)
 	$(call layout,flow/finish.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/6_finish.log)
+else ifeq ($(STAGE),tapeout)
+$(P)/6_final.def $(P)/6_unfilled.gds &: $(P_START)/6_final.def $(call src,flow/tapeout.tcl flow/gds_merge.py)
+	export FLOW_START=$(abspath $(P_START)) FLOW_TAPEOUT_DECAP=1; \
+	$(call layout,flow/tapeout.tcl,$(PARTITION),$(P),$(P_START)/6_final.v,$(PARTITION_SDC),$(P)/8_tapeout.log)
+	@grep -E "^tapeout:" $(P)/8_tapeout.log
+
+# The top routes its TopMetal2 straps over the partition, so the partition leaves that layer
+$(P)/6_final.gds: $(P)/6_unfilled.gds $(P)/6_final.def $(call src,flow/fill.py)
+	$(call fill,$(P),-rd keep_clear=TopMetal2)
 else
 $(P)/6_final.def $(P)/6_final.gds &: $(P_START)/6_final.def $(call src,flow/eco.tcl flow/spares.tcl flow/gds_merge.py flow/$(PARTITION)/config.tcl)
 	export FLOW_START=$(abspath $(P_START)); \
@@ -99,9 +108,38 @@ endif
 CORNERS := slow typical fast
 spefs = $(foreach corner,$(CORNERS),$(1)/spef/$(2)_$(corner).spef)
 
+# From release 1.3 on, one extraction on the kit's nominal rules with the technology LEF's via
+# resistances, in OpenROAD, whose capacitance is scaled for the slow and fast corners as
+# sign-off's is. The router's own extraction and the platform's via resistances disagree with
+# sign-off's parasitics, as the plan's section on extraction shows.
+SLOW_CAPACITANCE := 1.12
+FAST_CAPACITANCE := 0.88
+
+# Density fill of a level's stream, by the kit's filler and own shapes where its patterns fall short
+# $(call fill,BUILD,OPTIONS)
+fill = set -o pipefail; klayout -zz -r flow/fill.py -rd gds=$(1)/6_unfilled.gds -rd out=$(1)/6_final.gds \
+	-rd tile=250 -rd jobs=$(THREADS) $(2) > $(1)/fill.log 2>&1 || { tail -20 $(1)/fill.log; exit 1; }; \
+	grep -E "^fill: .*(in all|wrote)" $(1)/fill.log
+
+# $(call parasitics,LEVEL,BUILD,SPEF_FOLDER,LOG)
+parasitics = set -o pipefail; mkdir -p $(3) && \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(abspath $(2)) FLOW_SPEF_DIR=$(abspath $(3)) FLOW_THREADS=$(THREADS) FLOW_CORNER=typical \
+	$(EXTRACTOR) -threads $(THREADS) -no_splash -no_init -exit flow/parasitics.tcl > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }; \
+	grep -E "^parasitics: ([0-9]+ fill|$(1) )" $(4) && \
+	python3 flow/spef_scale.py --nominal $(3)/$(1)_typical.spef --out $(3)/$(1)_slow.spef \
+	  --capacitance $(SLOW_CAPACITANCE) | tee -a $(4) && \
+	python3 flow/spef_scale.py --nominal $(3)/$(1)_typical.spef --out $(3)/$(1)_fast.spef \
+	  --capacitance $(FAST_CAPACITANCE) | tee -a $(4)
+
+ifeq ($(STAGE),tapeout)
+$(call spefs,$(P),$(PARTITION)) &: $(P)/6_final.def $(call src,flow/parasitics.tcl flow/spef_scale.py)
+	$(call parasitics,$(PARTITION),$(P),$(P)/spef,$(P)/parasitics.log)
+else
 $(P)/spef/$(PARTITION)_%.spef: $(P)/6_final.def $(call src,flow/extract.tcl flow/rc_rules.tcl)
 	$(call layout,flow/extract.tcl,$(PARTITION),$(P),$(P)/synth/synth.v,$(PARTITION_SDC),$(P)/extract_$*.log,$*)
 	@grep -E "^extract:" $(P)/extract_$*.log
+endif
 
 $(P)/views/$(PARTITION).lef $(P)/views/$(PARTITION)_slow.lib &: $(P)/6_final.def $(call spefs,$(P),$(PARTITION)) \
 	$(call src,flow/views.tcl)
@@ -155,6 +193,19 @@ $(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl flow/rc_rules.t
 ifeq ($(T_START),)
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
+else ifeq ($(STAGE),tapeout)
+# The repair of the SRAM inputs that switching neighbours could slow past their limit, on the
+# start's routed database, with the filled partition's stream
+$(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(P)/6_final.gds $(PARTITION_LIB) \
+	$(call src,flow/tapeout.tcl flow/coupling.tcl flow/coupling_check.tcl flow/gds_merge.py tools/hooks/coupling.tcl)
+	export FLOW_START=$(abspath $(T_START)) FLOW_TAPEOUT_REPAIR=$(abspath flow/coupling.tcl); \
+	$(call layout,flow/tapeout.tcl,$(TOP),$(T),$(T_START)/6_final.v,$(TOP_SDC),$(T)/8_tapeout.log)
+	@grep -E "^(tapeout|coupling):" $(T)/8_tapeout.log
+	$(call coupling_check,$(T),$(T)/coupling_check)
+	@grep -E "^coupling( check)?:" $(T)/coupling_check.log | grep -v "over nominal\|reference rules"
+
+$(T)/6_final.gds: $(T)/6_unfilled.gds $(T)/6_final.def $(call src,flow/fill.py)
+	$(call fill,$(T),-rd metal_spacing=1.2)
 else
 # The functional patch: the new synthesis's cones of the points where it differs from the
 # start's, onto the start's routed database
@@ -174,9 +225,14 @@ $(T)/6_final.def $(T)/6_final.gds &: $(T_START)/6_final.def $(T)/eco/patch.tcl $
 	@grep -E "^eco" $(T)/7_eco.log
 endif
 
+ifeq ($(STAGE),tapeout)
+$(call spefs,$(T),$(TOP)) &: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/parasitics.tcl flow/spef_scale.py)
+	$(call parasitics,$(TOP),$(T),$(T)/spef,$(T)/parasitics.log)
+else
 $(T)/spef/$(TOP)_%.spef: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/extract.tcl flow/rc_rules.tcl)
 	$(call layout,flow/extract.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/extract_$*.log,$*)
 	@grep -E "^extract:" $(T)/extract_$*.log
+endif
 
 # The abstract's obstructions follow the L, so that the notch stays free for the MAC
 $(T)/views/$(TOP).lef: $(T)/6_final.def $(call spefs,$(T),$(TOP)) $(call src,flow/views.tcl flow/abstract_outline.py)
@@ -241,11 +297,19 @@ handoff_session = mkdir -p $(HANDOFF)/work && \
 # The ECO's hand-off names the ECO stage, its log and its inputs as the source of the layouts
 HANDOFF_INPUTS := rtl flow constraints tools designs design.json $(if $(T_START),eco scripts/eco_patch.py)
 
+# The tape-out ECO's GDS carry fill, and its parasitics are the kit's nominal extraction scaled
+KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TAPEOUT_STAGE := $(filter tapeout,$(STAGE))
+STAGE_SCRIPT := $(if $(TAPEOUT_STAGE),flow/tapeout.tcl,flow/eco.tcl)
+STAGE_LOG := $(if $(TAPEOUT_STAGE),8_tapeout.log,7_eco.log)
+HANDOFF_TAPEOUT := --gds flow/fill.py fill.log --extraction flow/parasitics.tcl parasitics.log \
+	--rules $(KIT_RCX_RULES) --capacitance slow=$(SLOW_CAPACITANCE) fast=$(FAST_CAPACITANCE)
+
 handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_SDCS)
 	python3 scripts/handoff_collect.py --out $(HANDOFF) \
-	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) $(if $(P_START),flow/eco.tcl,flow/finish.tcl) \
-	  --level $(TOP) $(HANDOFF_TOP_DIR) $(if $(T_START),flow/eco.tcl,flow/top_finish.tcl) \
-	  $(if $(T_START),--final-log 7_eco.log) \
+	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) $(if $(P_START),$(STAGE_SCRIPT),flow/finish.tcl) \
+	  --level $(TOP) $(HANDOFF_TOP_DIR) $(if $(T_START),$(STAGE_SCRIPT),flow/top_finish.tcl) \
+	  $(if $(T_START),--final-log $(STAGE_LOG)) $(if $(TAPEOUT_STAGE),$(HANDOFF_TAPEOUT)) \
 	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --layout-inputs $(HANDOFF_INPUTS) \
 	  --sdc-script scripts/handoff_sdc.tcl
 
@@ -308,7 +372,7 @@ lef_compare = python3 scripts/lef_compare.py --macro $(1) --before $(2)/views/$(
 lef-compare:
 	test -n "$(T_START)"
 	$(call lef_compare,$(PARTITION),$(P_START),$(P))
-	$(call lef_compare,$(TOP),$(T_START),$(T)) --added $(LEF_ADDED)
+	$(call lef_compare,$(TOP),$(T_START),$(T)) $(if $(LEF_ADDED),--added $(LEF_ADDED))
 
 # Check that a new pin that is not listed fails the comparison
 lef-compare-fails:
@@ -330,6 +394,120 @@ eco-checks:
 # The README's pictures and IR maps of the ECO's layouts
 eco-pictures:
 	$(MAKE) $(ECO_VARIABLES) $(ECO_POWER) readme-picture ir-maps
+
+# Release 1.3, an ECO on the routed layouts of release 1.2: the repair of the nets that
+# switching neighbours can throw, density fill, and parasitics that agree with sign-off's.
+# The RTL and the rules above stay as they are, so that make rebuilds release 1.2 first.
+TAPEOUT := $(BUILD)/tapeout
+TAPEOUT_VARIABLES = STAGE=tapeout SRC=$(ECO)/src P=$(TAPEOUT)/$(PARTITION) T=$(TAPEOUT)/$(TOP) \
+	P_START=$(ECO)/$(PARTITION) T_START=$(ECO)/$(TOP) LEF_ADDED= \
+	HANDOFF=$(TAPEOUT)/handoff CHECKS=$(TAPEOUT)/checks BENCH=$(TAPEOUT)/bench PICTURES=$(TAPEOUT)/pictures
+
+.PHONY: tapeout tapeout-checks tapeout-pictures start-checksums spef-compare spef-compare-fails
+tapeout: eco
+	$(MAKE) $(TAPEOUT_VARIABLES) partition top handoff
+
+# The start layouts against the DEF checksums of their release records
+start-checksums:
+	sha256sum --check runs/start.sha256
+
+# The flow's parasitics against those of each level's last whole sign-off run, net by net.
+# Both come from one engine, layout and set of rules, so that only the six digits of SPEF
+# round them apart. A change of rules, via resistance, engine or layout moves nets by far more.
+SPEF_COMPARE = $(CHECKS)/spef_compare
+SPEF_TOLERANCE := 0.002
+SIGNOFF_SUFFIX := tapeout
+SIGNOFF_CORNER_NAMES := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
+
+# $(call spef_compare,LEVEL,BUILD,CORNER,SIGNOFF_CORNER,FLOW_SPEF)
+spef_compare = python3 scripts/spef_compare.py --flow $(or $(5),$(2)/spef/$(1)_$(3).spef) \
+	--signoff $(BUILD)/signoff/$(1)_$(SIGNOFF_SUFFIX)/parasitics/$(4).spef \
+	--label $(1)_$(3) --tolerance $(SPEF_TOLERANCE)
+
+spef-compare: $(call spefs,$(P),$(PARTITION)) $(call spefs,$(T),$(TOP))
+	mkdir -p $(SPEF_COMPARE)
+	@status=0; for pair in $(SIGNOFF_CORNER_NAMES); do corner=$${pair%%=*}; name=$${pair#*=}; \
+	  $(call spef_compare,$(PARTITION),$(P),$$corner,$$name) > $(SPEF_COMPARE)/$(PARTITION)_$$corner.log || status=1; \
+	  $(call spef_compare,$(TOP),$(T),$$corner,$$name) > $(SPEF_COMPARE)/$(TOP)_$$corner.log || status=1; \
+	  grep -hE '^spef compare:' $(SPEF_COMPARE)/$(PARTITION)_$$corner.log $(SPEF_COMPARE)/$(TOP)_$$corner.log; \
+	done; exit $$status
+
+# Check that the partition's slow parasitics with one net's capacitance doubled fail
+spef-compare-fails: $(call spefs,$(P),$(PARTITION))
+	mkdir -p $(SPEF_COMPARE)/fails
+	awk '/^\*D_NET/ { nets++ } nets == 1 && /^\*CAP/ { cap = 1; print; next } \
+	  nets == 1 && /^\*(RES|END)/ { cap = 0 } nets == 1 && cap && NF >= 3 { $$NF = $$NF * 2 } { print }' \
+	  $(P)/spef/$(PARTITION)_slow.spef > $(SPEF_COMPARE)/fails/doubled.spef
+	! cmp -s $(SPEF_COMPARE)/fails/doubled.spef $(P)/spef/$(PARTITION)_slow.spef
+	@if $(call spef_compare,$(PARTITION),$(P),slow,slow_1p08V_125C,$(SPEF_COMPARE)/fails/doubled.spef) \
+	  > $(SPEF_COMPARE)/fails/doubled.log; then \
+	  echo "spef compare: a net with twice its capacitance passed"; exit 1; \
+	fi; grep -E '^  worst capacitance: .* ratio 2\.0000' $(SPEF_COMPARE)/fails/doubled.log
+
+# The coupling analysis of a routed top in a session of its own, which fails on any flagged input
+# $(call coupling_check,START,FOLDER)
+coupling_check = export FLOW_START=$(abspath $(1)); \
+	$(call layout,flow/coupling_check.tcl,$(TOP),$(2),$(1)/6_final.v,$(TOP_SDC),$(2).log)
+
+# Check that the analysis fails on release 1.2's top, which it flags
+.PHONY: coupling-check-fails
+coupling-check-fails:
+	@if ( $(call coupling_check,$(T_START),$(CHECKS)/coupling_check_fails) ) > /dev/null 2>&1; then \
+	  echo "coupling check: release 1.2's top passed"; exit 1; \
+	fi; grep -E "^coupling: [0-9]+ inputs of blocks are flagged" $(CHECKS)/coupling_check_fails.log
+
+# TopMetal2 over each partition at the top, which the partition leaves to the top's straps and
+# fill, within the kit's global density window, as the partition's own density check would ask
+.PHONY: partition-density partition-density-fails
+partition-density: $(T)/6_final.gds
+	klayout -zz -r scripts/partition_density.py -rd gds=$(T)/6_final.gds -rd partition=$(PARTITION)
+
+# Check that a minimum above the layer's density fails
+partition-density-fails: $(T)/6_final.gds
+	mkdir -p $(CHECKS)
+	@if klayout -zz -r scripts/partition_density.py -rd gds=$(T)/6_final.gds -rd partition=$(PARTITION) \
+	  -rd min_pct=90 > $(CHECKS)/partition_density_fails.log 2>&1; then \
+	  echo "partition density: a minimum of 90% passed"; exit 1; \
+	fi; grep -E '^partition density: FAIL, TopMetal2' $(CHECKS)/partition_density_fails.log | head -1
+
+# Fill against timing. Each level is extracted with its stream's fill taken in as grounded
+# metal, which bounds what the floating fill adds, and timed flat at the slow and fast
+# corners, the partition alone too. The top's extraction sees the partitions and SRAMs by
+# their abstracts, so their fill is left out there, as their wires are.
+FILL_BOUND = $(CHECKS)/fill_bound
+
+# $(call fill_bound,LEVEL,BUILD,CELLS_LEFT_OUT)
+fill_bound = set -o pipefail; mkdir -p $(FILL_BOUND)/$(1) && \
+	ln -sf $(abspath $(2)/6_final.v) $(FILL_BOUND)/$(1)/6_final.v && \
+	klayout -zz -r scripts/fill_shapes.py -rd gds=$(2)/6_final.gds -rd out=$(FILL_BOUND)/$(1)/fill.txt \
+	  -rd skip='$(3)' | tee $(FILL_BOUND)/$(1)/fill_shapes.log && \
+	export FLOW_FILL_SHAPES=$(abspath $(FILL_BOUND)/$(1)/fill.txt) && \
+	$(call parasitics,$(1),$(2),$(FILL_BOUND)/$(1)/spef,$(FILL_BOUND)/$(1)/parasitics.log)
+
+.PHONY: fill-timing
+fill-timing: $(P)/6_final.gds $(T)/6_final.gds
+	$(call fill_bound,$(PARTITION),$(P),$(BANK))
+	$(call fill_bound,$(TOP),$(T),$(PARTITION) $(FIFO))
+	$(MAKE) FLAT_TOP_DIR=$(FILL_BOUND)/$(TOP) FLAT_PARTITION_DIR=$(FILL_BOUND)/$(PARTITION) \
+	  FLAT_CORNERS="slow fast" CHECKS=$(FILL_BOUND) flat-timing flat-timing-partition
+
+# Checks of the tape-out layouts, with the power of their sign-off runs. The abstracts are
+# compared with release 1.2's, and a comparison with release 1.1's top, which lacks tdo_oe,
+# must fail.
+TAPEOUT_POWER = FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_tapeout/power/instances.tsv \
+	FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_tapeout/power/instances.tsv
+
+tapeout-checks: start-checksums
+	$(MAKE) $(TAPEOUT_VARIABLES) lef-compare spef-compare spef-compare-fails coupling-check-fails
+	$(MAKE) $(TAPEOUT_VARIABLES) partition-density partition-density-fails
+	$(MAKE) $(TAPEOUT_VARIABLES) T_START=$(T) lef-compare-fails
+	$(MAKE) $(TAPEOUT_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs
+	$(MAKE) $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) checks CHECK_STAGE=6_final
+	$(MAKE) $(TAPEOUT_VARIABLES) fill-timing
+
+# The README's pictures and IR maps of the tape-out layouts
+tapeout-pictures:
+	$(MAKE) $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) readme-picture ir-maps
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
@@ -444,7 +622,7 @@ flat-timing: $(FLAT_TOP_DIR)/6_final.v $(FLAT_PARTITION_DIR)/6_final.v \
 	    FLAT_INSTANCES='$(FLAT_INSTANCES)' FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_DIR)/6_final.v) \
 	    FLAT_PARTITION_SPEF=$(call flat_spef,$(FLAT_PARTITION_DIR),$(PARTITION)); \
 	  ( $(call layout,scripts/flat_timing.tcl,$(TOP),$(CHECKS)/flat/$(TOP),$(FLAT_TOP_DIR)/6_final.v,$(TOP_SDC),$(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
-	  grep -E '^flat: (ok|FAIL|PASS|(setup|hold) slack across)' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
+	  grep -E '^flat: (ok|FAIL|PASS|least slew|(setup|hold) slack across)' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
 	  grep -E '^flat: parasitics' $(CHECKS)/flat/$(TOP)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
@@ -467,7 +645,7 @@ flat-timing-partition: $(FLAT_PARTITION_DIR)/6_final.v \
 	  echo "flat: $$corner $$mode"; \
 	  export FLAT_MODE=$$mode FLAT_SPEF=$(call flat_spef,$(FLAT_PARTITION_DIR),$(PARTITION)) FLAT_MACROS='$(BANK)'; \
 	  ( $(call layout,scripts/flat_timing.tcl,$(PARTITION),$(CHECKS)/flat/$(PARTITION),$(FLAT_PARTITION_DIR)/6_final.v,$(PARTITION_SDC),$(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log,$$corner) ) || status=1; \
-	  grep -E '^flat: (ok|FAIL|PASS)' $(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log; \
+	  grep -E '^flat: (ok|FAIL|PASS|least slew)' $(CHECKS)/flat/$(PARTITION)/$${corner}_$${mode}.log; \
 	done; done; exit $$status
 
 # Boundary arcs of the partition's timing views at each corner. BOUNDARY_BEFORE names a folder
@@ -603,8 +781,8 @@ pin-file-fails: $(T)/synth/synth.v $(PARTITION_LEF)
 # through placement runs on the frozen sources, which rebuild the ECO's start.
 ci: tools-check eco-src
 	$(MAKE) $(ECO_VARIABLES) model
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
-	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
+	signoff run signoff/$(TOP)_tapeout.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
+	signoff run signoff/$(PARTITION)_tapeout.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
 	$(MAKE) place-partition equivalence-partition check-floorplan-partition early-partition
 	$(MAKE) place-top check-floorplan-top early-top geometry-top-place
 	$(MAKE) $(ECO_VARIABLES) xprop
@@ -614,13 +792,14 @@ ci: tools-check eco-src
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-# The release is the ECO: its configurations sign off the layouts that the ECO builds. Those of
-# release 1.1 (signoff/$(PARTITION).toml and signoff/$(TOP).toml) judge the frozen layouts.
+# The release is the tape-out ECO: its configurations sign off the layouts that it builds.
+# Those of the earlier releases (signoff/*_eco.toml for 1.2, signoff/$(PARTITION).toml and
+# signoff/$(TOP).toml for 1.1) judge the layouts that it starts from.
 signoff: all
 	@status=0; \
-	signoff run signoff/$(PARTITION)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/$(PARTITION)_tapeout.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_tapeout.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) tapeout-checks || status=1; \
 	exit $$status
 
 # The top's DRC with the kit's extra rules too, on the layout as built. The release bars leave
@@ -628,11 +807,11 @@ signoff: all
 # with extra_rules set; it takes about an hour on 8 cores and 10 GB or more.
 DRC_EXTRA := $(BUILD)/signoff/drc-extra
 
-drc-extra: $(T)/6_final.gds
+drc-extra: tapeout
 	mkdir -p $(DRC_EXTRA)-config
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(DRC_EXTRA)-config/$(TOP).toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP)_tapeout.toml > $(DRC_EXTRA)-config/$(TOP).toml
 	grep -qx 'extra_rules = true' $(DRC_EXTRA)-config/$(TOP).toml
 	signoff run $(DRC_EXTRA)-config/$(TOP).toml --only drc -j $(SIGNOFF_CORES) --out $(DRC_EXTRA)
 
 clean:
-	rm -rf $(P) $(T) $(BENCH) $(ECO)
+	rm -rf $(P) $(T) $(BENCH) $(ECO) $(TAPEOUT)

@@ -174,7 +174,7 @@ if {$misplaced || $violations || $antennas} {
 
 # Save the final database, DEF and netlist
 save_stage 6_final
-write_verilog -remove_cells $fill_cells $build/6_final.v
+write_verilog -remove_cells [concat $fill_cells sg13g2_decap_4 sg13g2_decap_8] $build/6_final.v
 write_sdc $build/6_final.sdc
 file copy -force $start/scan_chains.txt $build/scan_chains.txt
 
