@@ -204,8 +204,9 @@ $(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(P)/6_final.gds 
 	$(call coupling_check,$(T),$(T)/coupling_check)
 	@grep -E "^coupling( check)?:" $(T)/coupling_check.log | grep -v "over nominal\|reference rules"
 
+# The partitions carry their own fill, so the top keeps clear of them as of its SRAMs
 $(T)/6_final.gds: $(T)/6_unfilled.gds $(T)/6_final.def $(call src,flow/fill.py)
-	$(call fill,$(T),-rd metal_spacing=1.2)
+	$(call fill,$(T),-rd 'macros=RM_IHPSG13_\w+|$(PARTITION)')
 else
 # The functional patch: the new synthesis's cones of the points where it differs from the
 # start's, onto the start's routed database

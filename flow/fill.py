@@ -24,6 +24,8 @@ def stop(text):
 
 # Check inputs
 settings = globals()
+passed = {key: settings[key] for key in ("gds", "partition", "partition_gds", "macros", "margin", "top_margin",
+                                          "keep_clear") if isinstance(settings.get(key), str)}
 gds = settings.get("gds")
 out = settings.get("out")
 if not gds or not out:
@@ -36,8 +38,6 @@ macros = re.compile(settings.get("macros", r"RM_IHPSG13_\w+"))
 margin = float(settings.get("margin", "1.2"))
 top_margin = float(settings.get("top_margin", "3.1"))
 tile = float(settings.get("tile", "0"))
-# Spacing of the own metal fill. Wider spacing keeps crowded areas under the 75% window limit.
-metal_spacing = float(settings.get("metal_spacing", "0.5"))
 jobs = int(settings.get("jobs", "4"))
 kit_metal = settings.get("kit_metal", "0") == "1"
 keep_clear = settings.get("keep_clear", "").split()
@@ -80,11 +80,15 @@ fill_layers = {
 boundary = layout.layer(189, 4)
 edge_seal = layout.layer(39, 0)
 
-# Find the die
-die = pya.Region(top.shapes(boundary)).bbox()
+# Find the die and its outline, which may be an L
+outline = pya.Region(top.shapes(boundary))
+outline.merge()
+die = outline.bbox()
 if die.empty():
     die = top.bbox()
-say(f"die {die.to_dtype(layout.dbu)}")
+    outline = pya.Region(die)
+outside = pya.Region(die) - outline
+say(f"die {die.to_dtype(layout.dbu)}, {outside.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of its box outside the outline")
 
 # Collect placed cells by kind
 blocks = {}
@@ -111,6 +115,11 @@ say(f"standard cells: {cells.area() * layout.dbu ** 2 / 1e6:.3f} mm2 of outlines
 
 # Keep fill out of the blocks on every layer they draw or fill
 keep_out = {name: pya.Region() for name in fill_layers}
+
+# Keep fill inside the outline, as far from its inner edges as from the die's
+for name in keep_out:
+    distance = top_margin if name in ("TopMetal1", "TopMetal2") else margin
+    keep_out[name] += outside.sized(int(round(distance / layout.dbu)))
 keep_out["Activ"] += cells
 keep_out["GatPoly"] += cells
 for index, boxes in blocks.items():
@@ -139,6 +148,111 @@ for name in keep_clear:
 for name, region in keep_out.items():
     layer = layout.layer(fill_layers[name], 23)
     top.shapes(layer).insert(region.merged())
+
+
+# Fill the metals and top up Activ with own shapes
+# The kit's metal pattern, 3.5 to 4 um squares on a 5 to 6 um grid, leaves a routed block at
+# 21 to 27% on Metal1 to Metal5 against the 35% that Mn.j asks, and the gaps it leaves are too
+# narrow for more. Its Activ pattern fits few places in the rings round the cell rows. Own
+# shapes of 1 to 4.4 um (squares, then strips of either direction, then 1 um squares) go
+# into what is left, each size into the remains of the one before. Each shape's footprint
+# carries half the fill-to-fill spacing, so footprints may abut.
+def layer_region(number, datatype, near):
+    layer = layout.find_layer(number, datatype)
+    if layer is None:
+        return pya.Region()
+    return pya.Region(pya.RecursiveShapeIterator(layout, top, layer, near, True))
+
+
+def band(region, distance):
+    steps = int(round(distance / layout.dbu))
+    return region.sized(steps) - region.sized(-steps)
+
+
+def grown(region, distance):
+    return region.sized(int(round(distance / layout.dbu)))
+
+
+def fill_squares(room, number, sizes, spacing):
+    holder = layout.create_cell("TOP_UP")
+    layer = layout.layer(number, 22)
+    half = int(round(spacing / 2 / layout.dbu))
+    for width, height in sizes:
+        square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
+        right = int(round(width / layout.dbu))
+        top_edge = int(round(height / layout.dbu))
+        square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
+        before = holder.child_instances()
+        holder.fill_region(room & grid, square.cell_index(),
+                           pya.Box(-half, -half, right + half, top_edge + half))
+        if holder.child_instances() > before:
+            room -= pya.Region(holder.begin_shapes_rec(layer)).sized(half)
+    shapes = pya.Region(holder.begin_shapes_rec(layer))
+    count = shapes.count()
+    top.shapes(layer).insert(shapes)
+    layout.delete_cell_rec(holder.cell_index())
+    return count
+
+
+# Split the die into tiles of 100 um, one database unit apart, for the fill search
+step = int(round(100.0 / layout.dbu))
+grid = pya.Region()
+for x in range(die.left, die.right, step):
+    for y in range(die.bottom, die.top, step):
+        grid.insert(pya.Box(x, y, min(x + step, die.right) - 1, min(y + step, die.top) - 1))
+
+# Split the die into tiles of 100 um, one database unit apart, for the fill search
+step = int(round(100.0 / layout.dbu))
+grid = pya.Region()
+for x in range(die.left, die.right, step):
+    for y in range(die.bottom, die.top, step):
+        grid.insert(pya.Box(x, y, min(x + step, die.right) - 1, min(y + step, die.top) - 1))
+
+METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+shapes_metal = ((4.4, 4.4), (2.0, 2.0), (4.4, 1.0), (1.0, 4.4), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0))
+
+
+def fill_metal(name):
+    number = fill_layers[name]
+    steps = int(round(margin / layout.dbu))
+    room = pya.Region(die.enlarged(-steps, -steps)) - keep_out[name]
+    near = room.sized(int(round(2.0 / layout.dbu)))
+    room -= grown(layer_region(number, 0, near) + layer_region(number, 2, near), 0.43 - 0.25)
+    room -= grown(layer_region(number, 22, near), 0.25)
+    room -= grown(layer_region(26, 0, near), 1.0 - 0.25)
+    return fill_squares(room, number, shapes_metal, 0.5)
+
+
+# Fill one metal layer alone and write its shapes, as a helper run of the parent
+own_layer = settings.get("own_layer", "")
+if own_layer:
+    if own_layer not in METALS:
+        stop(f"unknown layer {own_layer} in own_layer")
+    count = fill_metal(own_layer)
+    number = fill_layers[own_layer]
+    result = pya.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top.name).shapes(result.layer(number, 22)).insert(
+        pya.Region(top.shapes(layout.layer(number, 22))))
+    result.write(out)
+    say(f"{own_layer}: {count} own fill shapes in {out}")
+    sys.exit(0)
+
+# Start the own metal fill of each layer in a run of its own beside the kit's.
+# It reads the design alone, unless the kit fills the metals first.
+metal_runs = {}
+metal_here = list(METALS) if kit_metal else []
+if not kit_metal:
+    for name in METALS:
+        result = work / f"metal_{name}.gds"
+        log = work / f"metal_{name}.log"
+        command = ["klayout", "-zz", "-r", __file__]
+        for key, value in passed.items():
+            command += ["-rd", f"{key}={value}"]
+        command += ["-rd", f"out={result}", "-rd", f"own_layer={name}", "-rd", f"work={work / ('metal_' + name)}"]
+        with open(log, "w") as stream:
+            metal_runs[name] = (subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT), result, log)
+    say(f"started the own fill of {len(metal_runs)} metal layers")
 
 
 def frame(area):
@@ -273,68 +387,20 @@ for name in fill_layers:
 if sum(added.values()) == 0:
     stop("the kit's filler produced no shapes")
 
-# Fill the metals and top up Activ with own shapes
-# The kit's metal pattern, 3.5 to 4 um squares on a 5 to 6 um grid, leaves a routed block at
-# 21 to 27% on Metal1 to Metal5 against the 35% that Mn.j asks, and the gaps it leaves are too
-# narrow for more. Its Activ pattern fits few places in the rings round the cell rows. Own
-# shapes of 1 to 4.4 um (squares, then strips of either direction, then 1 um squares) go
-# into what is left, each size into the remains of the one before. Each shape's footprint
-# carries half the fill-to-fill spacing, so footprints may abut.
-def layer_region(number, datatype, near):
-    layer = layout.find_layer(number, datatype)
-    if layer is None:
-        return pya.Region()
-    return pya.Region(pya.RecursiveShapeIterator(layout, top, layer, near, True))
-
-
-def band(region, distance):
-    steps = int(round(distance / layout.dbu))
-    return region.sized(steps) - region.sized(-steps)
-
-
-def grown(region, distance):
-    return region.sized(int(round(distance / layout.dbu)))
-
-
-def fill_squares(room, number, sizes, spacing):
-    holder = layout.create_cell("TOP_UP")
-    layer = layout.layer(number, 22)
-    half = int(round(spacing / 2 / layout.dbu))
-    for width, height in sizes:
-        square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
-        right = int(round(width / layout.dbu))
-        top_edge = int(round(height / layout.dbu))
-        square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
-        before = holder.child_instances()
-        holder.fill_region(room & grid, square.cell_index(),
-                           pya.Box(-half, -half, right + half, top_edge + half))
-        if holder.child_instances() > before:
-            room -= pya.Region(holder.begin_shapes_rec(layer)).sized(half)
-    shapes = pya.Region(holder.begin_shapes_rec(layer))
-    count = shapes.count()
-    top.shapes(layer).insert(shapes)
-    layout.delete_cell_rec(holder.cell_index())
-    return count
-
-
-# Split the die into tiles of 100 um, one database unit apart, for the fill search
-step = int(round(100.0 / layout.dbu))
-grid = pya.Region()
-for x in range(die.left, die.right, step):
-    for y in range(die.bottom, die.top, step):
-        grid.insert(pya.Box(x, y, min(x + step, die.right) - 1, min(y + step, die.top) - 1))
-
-# Fill Metal1 to Metal5
-area = pya.Region(inner)
-shapes_metal = ((4.4, 4.4), (2.0, 2.0), (4.4, 1.0), (1.0, 4.4), (2.0, 1.0), (1.0, 2.0), (1.0, 1.0))
-for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+# Take in the own metal fill of the helper runs
+for name, (process, result, log) in metal_runs.items():
+    if process.wait() != 0 or not result.is_file():
+        stop(f"the own {name} fill failed, see {log}")
+    filled = pya.Layout()
+    filled.read(str(result))
     number = fill_layers[name]
-    room = area - keep_out[name]
-    near = room.sized(int(round(2.0 / layout.dbu)))
-    room -= grown(layer_region(number, 0, near) + layer_region(number, 2, near), 0.43 - 0.25)
-    room -= grown(layer_region(number, 22, near), 0.25)
-    room -= grown(layer_region(26, 0, near), 1.0 - 0.25)
-    count = fill_squares(room, number, shapes_metal, metal_spacing)
+    layer = filled.find_layer(number, 22)
+    region = pya.Region(filled.top_cell().shapes(layer)) if layer is not None else pya.Region()
+    top.shapes(layout.layer(number, 22)).insert(region)
+    say(f"{name}: {region.count()} own fill shapes")
+    added[name] = added.get(name, 0) + region.count()
+for name in metal_here:
+    count = fill_metal(name)
     say(f"{name}: {count} own fill shapes")
     added[name] = added.get(name, 0) + count
 
