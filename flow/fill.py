@@ -405,7 +405,7 @@ for name in metal_here:
     added[name] = added.get(name, 0) + count
 
 # Top up Activ
-room = area - keep_out["Activ"]
+room = pya.Region(inner) - keep_out["Activ"]
 near = room.sized(int(round(2.0 / layout.dbu)))
 room -= grown(layer_region(1, 22, near), 0.3)
 room -= grown(layer_region(5, 0, near) + layer_region(6, 0, near) + layer_region(5, 22, near), 1.1 - 0.3)
