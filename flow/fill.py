@@ -420,6 +420,9 @@ added["Activ"] += count
 # Write the filled layout
 for name in fill_layers:
     say(f"{name}: {added.get(name, 0)} fill shapes in all")
+# Without dates in the header, the same layout gives the same file
 pathlib.Path(out).parent.mkdir(parents=True, exist_ok=True)
-layout.write(out)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 say(f"wrote {out}")
