@@ -498,13 +498,17 @@ fill-timing: $(P)/6_final.gds $(T)/6_final.gds
 TAPEOUT_POWER = FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_tapeout/power/instances.tsv \
 	FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_tapeout/power/instances.tsv
 
-tapeout-checks: start-checksums
-	$(MAKE) $(TAPEOUT_VARIABLES) lef-compare spef-compare spef-compare-fails coupling-check-fails
-	$(MAKE) $(TAPEOUT_VARIABLES) partition-density partition-density-fails
-	$(MAKE) $(TAPEOUT_VARIABLES) T_START=$(T) lef-compare-fails
-	$(MAKE) $(TAPEOUT_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs
-	$(MAKE) $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) checks CHECK_STAGE=6_final
-	$(MAKE) $(TAPEOUT_VARIABLES) fill-timing
+# Every check runs, and the target fails if any failed
+tapeout-checks:
+	@status=0; \
+	$(MAKE) start-checksums || status=1; \
+	$(MAKE) -k $(TAPEOUT_VARIABLES) lef-compare spef-compare spef-compare-fails coupling-check-fails || status=1; \
+	$(MAKE) -k $(TAPEOUT_VARIABLES) partition-density partition-density-fails || status=1; \
+	$(MAKE) $(TAPEOUT_VARIABLES) T_START=$(T) lef-compare-fails || status=1; \
+	$(MAKE) $(TAPEOUT_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs || status=1; \
+	$(MAKE) -k $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) $(TAPEOUT_VARIABLES) fill-timing || status=1; \
+	exit $$status
 
 # The README's pictures and IR maps of the tape-out layouts
 tapeout-pictures:
