@@ -33,6 +33,23 @@ fec_channel_eco,setup_slack_ns,0.997294
 fec_channel_eco,synth_cells,21303
 fec_channel_eco,timed_endpoints,35817
 fec_channel_eco,wire_length_um,1.72807e+06
+fec_channel_tapeout,bench_channel_mbps,1500
+fec_channel_tapeout,bench_first_word_cycles,2
+fec_channel_tapeout,bench_sustained_end_ns,953589
+fec_channel_tapeout,bench_sustained_start_ns,102589
+fec_channel_tapeout,cell_area_um2,468425
+fec_channel_tapeout,core_area_um2,1.94673e+06
+fec_channel_tapeout,die_area_um2,2.00815e+06
+fec_channel_tapeout,excepted_endpoints,7650
+fec_channel_tapeout,exceptions,6
+fec_channel_tapeout,hold_slack_ns,0.060549
+fec_channel_tapeout,max_delays_ns,58.51
+fec_channel_tapeout,period_ns,8.51
+fec_channel_tapeout,power_mw,31.8336
+fec_channel_tapeout,setup_slack_ns,0.997294
+fec_channel_tapeout,synth_cells,21303
+fec_channel_tapeout,timed_endpoints,35817
+fec_channel_tapeout,wire_length_um,1.72807e+06
 lanier_fec,bench_channel_mbps,1500
 lanier_fec,bench_first_word_cycles,8
 lanier_fec,bench_sustained_end_ns,957525
