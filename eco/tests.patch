@@ -147,10 +147,9 @@ index f2b30ab..3d75ded 100644
  
  @test
 diff --git a/tb/README.rst b/tb/README.rst
-index a050769..c3f7457 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -79,6 +79,13 @@ During traffic the bench checks:
+@@ -79,6 +79,13 @@
  * that ``tdo`` changes only on a falling edge of ``tck`` and is 0 during
    ``trst_n`` and in every TAP state but Shift-IR and Shift-DR, which the
    bench follows from TMS;
@@ -164,7 +163,7 @@ index a050769..c3f7457 100644
  * the three counters of every channel against the packets received, at the
    end of most runs;
  * that a source packet which starts on ``eg_*`` before its last mapper beat
-@@ -201,7 +208,17 @@ Runs
+@@ -201,7 +208,17 @@
         waits until they have left), one pass through APB with starts from
         both ports dropped while it is busy and ``CTRL`` written during the
         run (the channels stay disabled until it ends), traffic after each
@@ -182,7 +181,7 @@ index a050769..c3f7457 100644
 +       checked in all 16 TAP states.
  
  The ``resets`` run starts from random flop and memory contents
- (``+verilator+rand+reset+2``). In the sign-off command's Verilator build the
+ (``+verilator+rand+reset+2``). In the sign-off command's Verilator build of
 diff --git a/tb/lanier_fec_tb.sv b/tb/lanier_fec_tb.sv
 index 1fad7ac..d25b0f3 100644
 --- a/tb/lanier_fec_tb.sv	2026-12-26 03:02:12.194350657 +0000
