@@ -198,7 +198,7 @@ else ifeq ($(STAGE),tapeout)
 # start's routed database, with the filled partition's stream
 $(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(P)/6_final.gds $(PARTITION_LIB) \
 	$(call src,flow/tapeout.tcl flow/coupling.tcl flow/coupling_check.tcl flow/gds_merge.py tools/hooks/coupling.tcl)
-	export FLOW_START=$(abspath $(T_START)) FLOW_TAPEOUT_REPAIR=$(abspath flow/coupling.tcl); \
+	export FLOW_START=$(abspath $(T_START)) FLOW_TAPEOUT_REPAIR=$(abspath flow/coupling.tcl) FLOW_TAPEOUT_DECAP=1; \
 	$(call layout,flow/tapeout.tcl,$(TOP),$(T),$(T_START)/6_final.v,$(TOP_SDC),$(T)/8_tapeout.log)
 	@grep -E "^(tapeout|coupling):" $(T)/8_tapeout.log
 	$(call coupling_check,$(T),$(T)/coupling_check)
@@ -455,7 +455,7 @@ coupling_check = export FLOW_START=$(abspath $(1)); \
 coupling-check-fails:
 	@if ( $(call coupling_check,$(T_START),$(CHECKS)/coupling_check_fails) ) > /dev/null 2>&1; then \
 	  echo "coupling check: release 1.2's top passed"; exit 1; \
-	fi; grep -E "^coupling: [0-9]+ inputs of blocks are flagged" $(CHECKS)/coupling_check_fails.log
+	fi; grep -E "coupling: [0-9]+ inputs of blocks are flagged" $(CHECKS)/coupling_check_fails.log | head -1
 
 # TopMetal2 over each partition at the top, which the partition leaves to the top's straps and
 # fill, within the kit's global density window, as the partition's own density check would ask

@@ -78,17 +78,42 @@ if {[info exists ::env(FLOW_TAPEOUT_DECAP)]} {
   set boxes [regexp -all -inline -line {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $file]]
   close $file
   set dbu [$block getDbUnitsPerMicron]
+
+  # File the violations by 20 um bins, so that each swap looks at its own bins alone
+  set bin [expr {20 * $dbu}]
+  set near 200
+  set bins {}
+  foreach {match x1 y1 x2 y2} $boxes {
+    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    lassign $box left bottom right top
+    for {set column [expr {$left / $bin}]} {$column <= $right / $bin} {incr column} {
+      for {set row [expr {$bottom / $bin}]} {$row <= $top / $bin} {incr row} {
+        dict lappend bins $column,$row $box
+      }
+    }
+  }
   set taken_back 0
   foreach swap $swapped {
     lassign $swap name master_name parts
     set hit 0
     foreach decap $parts {
       set cell [$decap getBBox]
-      foreach {match x1 y1 x2 y2} $boxes {
-        if {$x1 * $dbu <= [$cell xMax] + 200 && $x2 * $dbu >= [$cell xMin] - 200 &&
-            $y1 * $dbu <= [$cell yMax] + 200 && $y2 * $dbu >= [$cell yMin] - 200} {
-          set hit 1
-          break
+      set left [expr {[$cell xMin] - $near}]
+      set bottom [expr {[$cell yMin] - $near}]
+      set right [expr {[$cell xMax] + $near}]
+      set top [expr {[$cell yMax] + $near}]
+      for {set column [expr {$left / $bin}]} {!$hit && $column <= $right / $bin} {incr column} {
+        for {set row [expr {$bottom / $bin}]} {!$hit && $row <= $top / $bin} {incr row} {
+          if {![dict exists $bins $column,$row]} {
+            continue
+          }
+          foreach box [dict get $bins $column,$row] {
+            lassign $box x1 y1 x2 y2
+            if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+              set hit 1
+              break
+            }
+          }
         }
       }
       if {$hit} {
@@ -116,7 +141,7 @@ if {[info exists ::env(FLOW_TAPEOUT_DECAP)]} {
     }
     incr taken_back
   }
-  puts "tapeout: [llength $boxes] routing violations after the swap, $taken_back swaps taken back"
+  puts "tapeout: [expr {[llength $boxes] / 5}] routing violations after the swap, $taken_back swaps taken back"
 }
 
 # Check that no cell of the start moved, changed or went
