@@ -455,7 +455,7 @@ coupling_check = export FLOW_START=$(abspath $(1)); \
 coupling-check-fails:
 	@if ( $(call coupling_check,$(T_START),$(CHECKS)/coupling_check_fails) ) > /dev/null 2>&1; then \
 	  echo "coupling check: release 1.2's top passed"; exit 1; \
-	fi; grep -E "coupling: [0-9]+ inputs of blocks are flagged" $(CHECKS)/coupling_check_fails.log | head -1
+	fi; grep -m1 -E "coupling: [0-9]+ inputs of blocks are flagged" $(CHECKS)/coupling_check_fails.log
 
 # TopMetal2 over each partition at the top, which the partition leaves to the top's straps and
 # fill, within the kit's global density window, as the partition's own density check would ask
