@@ -469,7 +469,7 @@ partition-density-fails: $(T)/6_final.gds
 	@if klayout -zz -r scripts/partition_density.py -rd gds=$(T)/6_final.gds -rd partition=$(PARTITION) \
 	  -rd min_pct=90 > $(CHECKS)/partition_density_fails.log 2>&1; then \
 	  echo "partition density: a minimum of 90% passed"; exit 1; \
-	fi; grep -E '^partition density: FAIL, TopMetal2' $(CHECKS)/partition_density_fails.log | head -1
+	fi; grep -m1 -E '^partition density: FAIL, TopMetal2' $(CHECKS)/partition_density_fails.log
 
 # Fill against timing. Each level is extracted with its stream's fill taken in as grounded
 # metal, which bounds what the floating fill adds, and timed flat at the slow and fast
