@@ -492,3 +492,104 @@ Each names the run that settles it.
      - None needed. The frozen checks hold every cell, pin and the clock
        tree, and both levels pass sign-off on the new routes.
      - Frozen checks and ``make lef-compare`` (record 18).
+
+Findings of release 1.3
+=======================
+
+Release 1.3 readies the hand-off for tape-out as an ECO on release 1.2's
+layouts: parasitics that agree with sign-off's, the FIFO SRAM inputs that the
+layout flow flagged against switching neighbours, density fill under the
+kit's density rules, and the kit's extra DRC rules on the top. The cases
+below are what the comparisons and runs of that work showed. Each names the
+run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The flow's parasitics read a quarter to a third of sign-off's Elmore
+       delay at the median. The platform's RC script, sourced for wire
+       estimates, leaves the database's via resistances at a tenth of the
+       technology LEF's, and the extractor reads them there. A patched net
+       with 248 vias read 2.1 ns of slew in the flow and 3.2 ns at sign-off.
+     - High
+     - Release 1.3 extracts from the DEF with the kit's views read afresh,
+       so that vias keep the LEF's resistances.
+     - ``make spef-compare`` in ``make signoff``, every net within 0.2% at
+       every corner of both levels, and ``make spef-compare-fails``
+       (record 20).
+   * - G2
+     - With the via resistances mended, the router's own extraction still
+       read a median 6.6% more capacitance than sign-off's on the same
+       layout, up to 1.8 times on small nets, so views and flat timing would
+       not agree with sign-off's timing of the same layout.
+     - Medium
+     - The extraction runs in OpenROAD, the engine that sign-off runs, on
+       the kit's nominal rules. Its corners scale capacitance as sign-off's
+       do (1.12 and 0.88); the kit's spread of resistance is modelled by
+       neither.
+     - ``make spef-compare`` (record 20); plan, section Parasitics and
+       corners.
+   * - G3
+     - The 30 flagged FIFO SRAM address inputs are driven by
+       ``sg13g2_o21ai_1`` gates about 10 um away, whose own inputs come over
+       0.4 to 2 mm with 0.5 to 1.2 ns edges. Their slow edges are the
+       driver's, not their neighbours', so double spacing did not bring one
+       under the aim and made some worse.
+     - Medium
+     - A buffer beside each pin: one spare within 120 um, 29 new
+       ``sg13g2_buf_2``. Pin slews fall to 0.08 to 0.15 ns. No cell of
+       release 1.2 moves or changes, but the top's frozen table drops
+       netlist and base layers.
+     - ``flow/coupling_check.tcl`` in a fresh session on the saved layout,
+       ``make coupling-check-fails`` on release 1.2's top, top sign-off
+       electrical, slack and frozen (record 21).
+   * - G4
+     - Activ fill may not lie over a cell, and the partition's rows, fill
+       cells included, cover 65% of its die at 33.4% Activ. With the free
+       area filled, Activ reached 33.8% against the kit's global minimum of
+       35%.
+     - High
+     - Fill cells of four and eight sites become decap cells of the same
+       width, which hold more Activ: 38.6%. The partition's frozen table
+       drops base layers. The top, at 31.05% over an area that counts the
+       empty notch, gets the same swap, less the 2% of swaps that short to
+       top-level Metal1 wires.
+     - Sign-off drc with ``[decks] density = true`` at both levels
+       (records 21 and 22).
+   * - G5
+     - The top's supply straps cover 67% of TopMetal2 over each partition,
+       with 10.5 um gaps, too narrow for 5 um of fill and 3 um on each side.
+       Fill in the partition's cell must suit all four placements, which sit
+       at steps of 5.28 um against the straps' 30 um pitch, so no 5 um band
+       lies under a strap or clear of one in all four. The partition alone
+       cannot hold the kit's minimum of 25% on TopMetal2.
+     - Medium
+     - The partition leaves TopMetal2 to the top. Its sign-off lists
+       ``drc:rule/TM2.c`` as a 'tool:' row in ``signoff/pending``.
+     - ``make partition-density``: TopMetal2 over each partition at the top
+       within 25 to 70%; ``make partition-density-fails`` (record 21).
+   * - G6
+     - The kit's metal fill pattern left the routed levels at 21 to 27% on
+       Metal1 to Metal5 against the 35% minimum, and its gaps were too
+       narrow for more. Own fill at 0.5 um spacing then put six 800 um
+       windows of the top's egress corner at 75.7 to 76.1%, over the 75%
+       maximum.
+     - Medium
+     - Own fill squares of 1 to 4.4 um replace the kit's metal step, at
+       0.5 um spacing in the partition and 1.2 um at the top.
+     - Sign-off drc with density at both levels (record 21).
+   * - G7
+     - Fill adds capacitance that the extraction of the routed database
+       does not see.
+     - Medium
+     - ``make fill-timing`` extracts each level with its fill as grounded
+       metal, a bound on floating fill, and times both levels flat at slow
+       and fast.
+     - ``make fill-timing`` in ``make signoff`` (record 22).

@@ -11,25 +11,28 @@ of its neighbours and what was measured on the layout. The ports, registers
 and protocols are specified in Lanier-FEC interfaces, and the reasons for the
 floorplan and the budgets are in the Lanier-FEC plan.
 
-This page describes release 1.2, an ECO on the layouts of release 1.1. It
-adds the TDO output enable ``tdo_oe`` and a new revision in ``ID`` and the
-IDCODE, and spare cells at both levels. Every cell of release 1.1 keeps its
-place, and every pin of 1.1 keeps its place and shape. The partition's pins,
-abstract and boundary timing are those of release 1.1.
+This page describes release 1.3, an ECO on the layouts of release 1.2 that
+readies the hand-off for tape-out. Its GDS carry density fill, its
+parasitics and the timing views written from them agree with sign-off's, and
+the egress FIFO's SRAM address inputs have a buffer beside each pin. The RTL,
+the pins, the outline and the abstract of the top are those of release 1.2,
+which added the TDO output enable ``tdo_oe``, a new revision in ``ID`` and
+the IDCODE, and spare cells on release 1.1's layouts. Every cell of release
+1.2 keeps its place and size.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-it comes from the ECO of record 18 or from the release run of 1.2 (record
-19). The figures will change with a new layout, so each sits in a table of
-its own.
+it comes from the release run of 1.3 (record 22). The figures will change
+with a new layout, so each sits in a table of its own.
 
 Hand-off
 ========
 
-``make`` collects both levels of release 1.2 into ``build/eco/handoff``.
+``make`` collects both levels of release 1.3 into ``build/tapeout/handoff``.
 It reads the layouts where ``make`` built them and rebuilds nothing that
-``make`` would not. The ``MANIFEST`` names ``flow/eco.tcl`` and its log as
-the source of each level's GDS and netlist. ``build/handoff`` holds release
-1.1's views, rebuilt as the start of the ECO.
+``make`` would not. The ``MANIFEST`` names ``flow/fill.py`` and its log as
+the source of each level's GDS, and ``flow/tapeout.tcl`` and its log as that
+of each netlist. ``build/eco/handoff`` and ``build/handoff`` hold release
+1.2's and 1.1's views, rebuilt as the starts of the ECOs.
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +41,14 @@ the source of each level's GDS and netlist. ``build/handoff`` holds release
    * - File (LEVEL is ``fec_channel`` or ``lanier_fec``)
      - Content
    * - ``LEVEL.gds``
-     - Routed layout, with the cells, the SRAMs and, for the top, the
-       partition merged in.
+     - Routed layout with density fill, with the cells, the SRAMs and, for
+       the top, the filled partition merged in.
    * - ``LEVEL.lef``
      - Abstract with pins and obstructions.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - Timing model of each corner.
    * - ``LEVEL.v``
-     - Final netlist without fill cells.
+     - Final netlist without fill and decap cells.
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - Parasitics of each corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
@@ -54,36 +57,22 @@ the source of each level's GDS and netlist. ``build/handoff`` holds release
      - Each file with its SHA-256, the script and log of the run that made
        it, and the last commit that changed that run's inputs.
 
-Each level's routed layout is extracted once for each corner by the flow's
-extraction stage, slow on the maximum RC, fast on the minimum and typical on
-the nominal. That one extraction is the corner's hand-off SPEF, the
-parasitics of the corner's Liberty view and those of the flat timing across
-both levels. The ``Parasitics`` section of the ``MANIFEST`` names the
-extraction and the rules of each corner with their SHA-256.
+Each level's routed layout is extracted once, in OpenROAD on the kit's
+nominal rules with the technology LEF's via resistances, and that extraction
+is the typical corner. The slow and fast corners scale every capacitance of
+it by 1.12 and 0.88, as sign-off does, and leave resistance as it is. Each
+corner's file is its hand-off SPEF, the parasitics of its Liberty view and
+those of the flat timing across both levels. The ``Parasitics`` section of
+the ``MANIFEST`` names the extraction and the rules with their SHA-256. The
+files equal the parasitics of each level's sign-off run on every net within
+0.2% (``make spef-compare``). Releases 1.1 and 1.2 were extracted
+otherwise, with a tenth of the kit's via resistance, and their SPEF and views
+read a quarter to a third of sign-off's Elmore delay at the median
+(Lanier-FEC plan, Parasitics and corners).
 
-The kit gives OpenRCX rules for one corner only, its reference rules, and
-the typical extraction uses them as they are. The slow and fast rules are the
-reference scaled, value by value, by the ratio of the kit's ``max`` or
-``min`` rules to its ``nom`` rules. The extraction stage prints the spread of
-those ratios:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 43 43
-
-   * - Corner
-     - Resistance over nominal
-     - Capacitance over nominal
-   * - slow
-     - median 1.170, 1.167 to 1.364
-     - median 1.119, 1.007 to 1.216
-   * - fast
-     - median 0.830, 0.636 to 0.833
-     - median 0.868, 0.807 to 0.987
-
-The top's finish stage repairs slew, load and hold against the same slow and
-fast rules. It then buffers, beside its pin, each SRAM input whose slew is
-still over 0.506 ns, the SRAM's tightest input limit less a 15% margin.
+The top's finish stage repairs slew, load and hold against the router's own
+extraction. Release 1.3 then puts a buffer beside each of 30 SRAM address
+inputs (see `Signal integrity`_).
 
 Each Liberty view is written in a session of its own with only its corner
 loaded. With several corners in one session the fast model would take the
@@ -97,39 +86,42 @@ reference pin, a register whose clock arrives at the mean arrival (see
 `Port timing`_). The ``func`` and ``mbist`` files are identical, because the
 constraints treat the two modes alike.
 
-The extraction stage times ``func`` mode on each corner's extraction. For the
-top, each partition is timed by its Liberty view of the same corner.
-``make flat-timing`` times both levels flat on the same extractions, checks
-every pin against its slew and load limits, and reports the worst setup and
-hold of the paths through the partitions' ports.
+``make flat-timing`` times both levels flat on the hand-off's extractions,
+checks every pin against its slew and load limits, and reports the worst
+setup and hold of all paths and of those through the partitions' ports.
+``make fill-timing`` does the same at slow and fast with each level's fill
+extracted as grounded metal, a bound on what floating fill adds.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
-   * - ``func``, setup / hold (ns)
+   * - Both levels flat, setup / hold (ns)
      - slow
      - typical
      - fast
-   * - ``fec_channel``
-     - +0.997 / +0.214
-     - +2.917 / +0.127
-     - +3.654 / +0.045
-   * - ``lanier_fec``
-     - +0.842 / +0.737
-     - +2.638 / +0.378
-     - +3.435 / +0.243
-   * - Both levels flat
-     - +0.842 / +0.214
-     - +2.691 / +0.128
-     - +3.482 / +0.045
+   * - ``func`` and ``mbist``
+     - +0.973 / +0.201
+     - +2.851 / +0.124
+     - +3.633 / +0.061
+   * - ``shift``
+     - +4.197 / +0.340
+     - +4.375 / +0.199
+     - +4.478 / +0.109
+   * - ``func``, fill as grounded metal
+     - +0.957 / +0.221
+     -
+     - +3.606 / +0.079
 
-These come from the ECO of record 18, with the logs in
-``build/eco/LEVEL/extract_CORNER.log`` and ``build/eco/checks/flat``. The
-flat runs found no pin over its slew or load limit, and the worst hold
-through a partition's port was +1.006 ns at slow, +0.588 ns at typical and
-+0.345 ns at fast. Sign-off's figures, which time both levels flat on its
-own extraction, are in the README and in the release run (record 19).
+These come from the release run of commit d7c00cf (record 22), with the logs
+in ``build/tapeout/checks/flat`` and ``build/tapeout/checks/fill_bound``. The
+flat runs found no pin over its slew or load limit; the pin nearest its
+limit was an egress FIFO address pin at 0.352 ns against 0.595 ns at slow.
+The core clock's insertion was 3.435 ns and its skew 0.610 ns at slow.
+
+Sign-off's figures, which time each level on its own extraction with the
+partition by its Liberty views at the top, are in the README and in the
+release run (record 22).
 
 Outline and placement
 =====================
@@ -493,7 +485,7 @@ The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
 sustained virus window (sign-off power of the release run, record 17, each
 partition counted with its own run's 31.79 mW), so at 1.25 times that each
 rail carries about 200 mA through the taps. The flat IR run over both
-levels (``make flat-ir``, record 17) fed the grid at the taps alone and found
+levels (``make flat-ir``, record 22) fed the grid at the taps alone and found
 the drops below. What is left of the 2% is yours for the chip grid
 between the supply and the taps, which also feeds the MAC.
 
@@ -699,6 +691,65 @@ clock's tree and the reset to its domain's reset, or to 1 from a spare
 inverter whose input stays tied low. The Lanier-FEC plan, section Spare
 cells, gives the flow of such a change.
 
+Release 1.3 uses one spare of the top, ``spare_g38_buf_0``, as the buffer
+of FIFO slice 1's ``B_ADDR[7]``. The lists in ``runs/spares`` are release
+1.2's.
+
+Signal integrity
+================
+
+The layout flow's repair analysis estimates where switching neighbours
+could push an input of a block over its slew limit, or flip a net ahead of a
+set or reset pin. It flagged 30 address inputs of the egress FIFO's SRAMs in
+release 1.2, at 0.36 to 0.48 ns against an aim of 0.357 ns. Their slow edges
+came from weak drivers, so each now has a buffer beside its pin, and the
+analysis, run again on the final layout in a session of its own, flags no
+input of a block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Analysis
+     - State in release 1.3
+   * - Inputs of the SRAMs and partitions against their slew limit with
+       switching neighbours
+     - None flagged. The 30 repaired pins read 0.08 to 0.15 ns at slow on
+       the layout flow's extraction.
+   * - Nets ahead of set or reset pins that neighbours could flip
+     - 7 flagged, the worst ``net58505``, which could move by 0.77 of the
+       supply. Not repaired (also in releases 1.1 and 1.2).
+   * - Coupling delay and noise on timing paths
+     - Not analysed. Sign-off and the flat timing read coupling as
+       grounded capacitance.
+
+The estimate is the layout flow's; sign-off has no noise check. Budget your
+own margin for crosstalk on the block's ports.
+
+Density fill
+============
+
+Both levels' GDS carry density fill in their top cell, on datatype 22 of
+each layer. The partition's fill lies in its own cell, so that all four
+copies carry it, and the top fills around the partitions and SRAMs. The kit's
+filler (``filler.py`` and its macros, run from the kit's installation) fills
+Activ, GatPoly, TopMetal1 and TopMetal2; own squares and strips of 1 to
+4.4 um fill Metal1 to Metal5, where the kit's pattern left the levels at 21
+to 27% against the 35% minimum, and top up Activ. Fill keeps the kit's
+spacing to every drawn shape, rails, straps and pins included, and no Activ
+or GatPoly fill lies over a cell. The partition's fill cells of four and
+eight sites are decap cells of the same width, since no Activ fill may lie
+over a cell and the rows alone left Activ under its minimum.
+
+The partition leaves TopMetal2 free for the top's supply straps, which cover
+67% of it over each partition, and the top's fill keeps off the partitions'
+footprints on every layer. Your chip's fill need not enter the block: the
+abstract blocks every layer over the L, and the block passes the kit's
+density rules on its own (record 22). Fill adds capacitance that the
+extraction of the routed database does not see; ``make fill-timing`` bounds
+it by extracting the fill as grounded metal, and both levels still meet
+setup and hold at the slow and fast corners (record 22).
+
 Known limits
 ============
 
@@ -708,31 +759,31 @@ Known limits
   ``flow/abstract_outline.py``), so the notch is free for routing. A placer
   that keeps macros' boxes apart still needs a placement blockage removed
   or an overlap allowed before the MAC goes into the notch.
-* The slow and fast SPEF come from the kit's reference rules scaled by the
-  ratios of its ``max`` and ``min`` rules to its ``nom`` rules. The kit gives
-  no OpenRCX rules for those corners.
+* The slow and fast SPEF scale the nominal extraction's capacitance by 1.12
+  and 0.88, as sign-off does. The spread of wire resistance between the
+  kit's corner rules (0.83 to 1.17 at the median) is modelled by neither.
 * The ``pclk`` and ``tck`` clock figures are not from the flat run. They
   cover the top's registers at the nominal extraction.
 * IR drop was analysed statically, with ideal sources at the taps. Your
   grid's resistance up to the taps, and dynamic drop, are not included.
-* The GDS holds no metal or Activ density fill. Your chip's fill must cover
-  the block. No density rule was checked.
-* The top's sign-off DRC runs the kit's main rules, as the release bars do at
-  this size. The layout of release 1.1 also passed the kit's extra rules
-  once, in a run of its own (``make drc-extra``, record 16); the ECO of 1.2
-  was not checked with them at the top. The partition's whole run checks it
-  with the extra rules.
+* The partition alone does not meet the kit's global TopMetal2 density
+  minimum of 25%: that layer over the partitions is the top's, whose straps
+  cover 67% of it, and the partition leaves it empty. The top, which holds
+  the partitions, passes every density rule. The partition's sign-off lists
+  the rule as open, and so the top's levels check (``signoff/pending``).
+* The top's sign-off DRC runs the kit's main rules and its density rules,
+  as the release bars do at this size. The extra rules passed once on
+  release 1.1's layout (``make drc-extra``, record 16); they have not run to
+  their end on release 1.2's or 1.3's top. The partition's whole run checks
+  them.
 * The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
   not provided.
-* Signal integrity (coupling) is not analysed. After its last repair the
-  top's finish stage warns that switching neighbours could put 30 macro
-  inputs of the top over their slew limit, such as ``B_ADDR[2]`` of FIFO
-  slice 2 at 0.485 ns where the repair aims under 0.357 ns
-  (``build/lanier_fec/6_finish.log``). Design review, section Findings of
-  release 1.1, records it as E7.
+* Coupling is analysed only by the layout flow's estimate (see `Signal
+  integrity`_). Coupling delay and noise on timing paths are not analysed,
+  and seven nets ahead of set or reset pins stay flagged.
 * The platform's copy of the bank SRAM's Liberty views gives ``A_DOUT`` a
   maximum capacitance of zero. The layout flow reads that copy, while
   sign-off and the flat timing read the kit's, which gives 0.064 pF (Design
   review, section Findings of release 1.1, E6).
 * Sign-off of both levels with the release bars is recorded in the release
-  run (record 17). The project's overview gives its result.
+  run (record 22). The project's overview gives its result.

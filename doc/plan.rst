@@ -415,8 +415,8 @@ figures are recorded in ``runs/``.
 Parasitics and corners
 ======================
 
-Each level's routed layout is extracted once for each corner, by the flow's
-extraction stage, and that one file feeds the level's Liberty view of the
+Each level's routed layout is extracted once, and the corners are taken
+from that one extraction. The files feed the level's Liberty view of each
 corner, the flat timing across the hierarchy and the hand-off SPEF:
 
 .. list-table::
@@ -425,47 +425,39 @@ corner, the flat timing across the hierarchy and the hand-off SPEF:
 
    * - Corner
      - RC
-     - Rules
+     - Parasitics
    * - slow
      - maximum
-     - The kit's OpenRCX reference rules, each value scaled by the kit's
-       ``max`` rules over its ``nom`` rules at the same place.
+     - The nominal extraction with every capacitance times 1.12.
    * - typical
      - nominal
-     - The kit's OpenRCX reference rules as they are. The layout flow's
-       own stages extract with these too.
+     - The kit's OpenRCX reference rules as they are, with the technology
+       LEF's via resistances.
    * - fast
      - minimum
-     - The reference rules, each value scaled by the kit's ``min`` rules
-       over its ``nom`` rules.
+     - The nominal extraction with every capacitance times 0.88.
 
-The reference rules are the only ones that the kit gives for OpenRCX; they
-hold the nominal model alone. The kit's three other rule sets give the
-spread from minimum to maximum, but not the reference's values: extracted
-on their ``nom`` set as it stands, the partition's slow setup slack was
--2.18 ns against +0.997 ns on the reference (record 16 in ``runs/``). So
-only their ratios are taken. The extraction stage prints the spread of those
-ratios over the rules' resistance and capacitance values:
+This is sign-off's own corner model, and ``make spef-compare`` holds the
+release's files to those of its sign-off runs within 0.2% on every net. The
+kit's max and min rule sets put capacitance at a median of 1.119 and 0.868
+of nominal, close to these factors, and resistance at 1.170 and 0.830, which
+neither sign-off nor the flow models. The extraction runs in OpenROAD on the
+DEF, with the kit's views read afresh. The layout stages source the
+platform's RC script for their wire estimates, and that leaves the
+database's via resistances at a tenth of the LEF's. The router's own
+extraction also reads a median 6.6% more capacitance than sign-off's on the
+same layout (record 20 in ``runs/``), so neither serves for the views.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 43 43
+Releases 1.1 and 1.2 extracted each corner in the router on the reference
+rules scaled by the kit's max and min rules over its nom rules, resistance
+included, and with the platform's via resistances. Their layouts and views
+are rebuilt that way, so that ``make`` gives them byte for byte. That model
+read a quarter to a third of sign-off's Elmore delay at the median, and two
+thirds of its slew on a long net with many vias (record 20).
 
-   * - Corner
-     - Resistance over nominal
-     - Capacitance over nominal
-   * - slow
-     - median 1.170, 1.167 to 1.364
-     - median 1.119, 1.007 to 1.216
-   * - fast
-     - median 0.830, 0.636 to 0.833
-     - median 0.868, 0.807 to 0.987
-
-Sign-off's timing, by its own note, scales the reference's capacitance alone,
-by 1.12 and 0.88. These rules are wider: the wire resistance moves too, by 17%
-at the median, and a slow edge on a long wire grows with both. The top's
-finish stage repairs slew, load and hold against the same slow and fast
-rules, on the routed database before fill.
+The layout stages' own repairs still time on the router's estimates and
+extraction. Release 1.3's ECO changes only 61 nets, and sign-off judged the
+result.
 
 Power
 =====
@@ -690,6 +682,140 @@ The top's pins are frozen in ``flow/lanier_fec/pins.txt``, which
 places every port from the file and stops on a port that has no line in it,
 so that a later synthesis of new RTL moves no pin. With the file, release
 1.1's netlist gives release 1.1's top layout byte for byte.
+
+Release 1.3 as a tape-out ECO
+=============================
+
+Release 1.3 changes no RTL. It takes on four limits of the hand-off that a
+chip team would stop at before tape-out: parasitics that disagreed with
+sign-off's, the FIFO SRAM inputs that switching neighbours could slow past
+their limit, the missing density fill, and the kit's extra DRC rules, which
+had not been run on release 1.2's top. It is an ECO on release 1.2's routed
+databases, and the pins, outline and abstract of the top stay as they are.
+
+Start
+-----
+
+``make`` rebuilds release 1.1 and then release 1.2 as before, and a third
+``make`` builds release 1.3 from release 1.2's final layouts into
+``build/tapeout``, with the same rules where they apply. The stage of each
+level is ``flow/tapeout.tcl``, which stops if a cell of the start moved,
+changed size or went, fill aside. ``make start-checksums`` holds the rebuilt
+DEFs of releases 1.1 and 1.2 to the SHA-256 sums of their records
+(``runs/start.sha256``). The views, flat timing and hand-off of release 1.3
+read the extraction of the section on parasitics above.
+
+Partition
+---------
+
+The partition's cells, nets and wires do not change. Its stage swaps fill
+cells for decap cells of the same width (below), its timing views are
+written again from the new extraction, and its stream gets density fill.
+
+Top: SRAM inputs against switching neighbours
+---------------------------------------------
+
+The router's repair analysis warns where switching neighbours could push an
+input of a block over its slew limit. It flags an input whose quiet slew
+lies over an aim, 0.357 ns for the FIFO SRAMs, about 0.7 of their 0.595 ns
+limit less the repair's 15% margin. The warning names only the worst input
+and the count, so ``flow/coupling.tcl`` takes the factor from the figures
+that it prints, lists every input over the aim, and stops when that count
+differs from the warning's. On release 1.2 it flagged 30 address inputs of
+the four FIFO SRAMs, at 0.36 to 0.48 ns.
+
+Each of the 30 is driven by an ``sg13g2_o21ai_1`` about 10 um from the pin,
+on 12 to 57 um of wire with 2 to 8 fF, against 6 to 13 fF of pin and at most
+3.1 fF of coupling. The slow edge is the gate's own: it is weak for the pin,
+and its input arrives over an address net of 0.4 to 2 mm with an edge of 0.5
+to 1.2 ns. Double spacing therefore cannot cure it. Spaced victims stayed
+over the aim, and spacing on the address nets behind them cured 7 of 30 and
+made others worse. The repair puts a buffer beside each pin instead: a spare
+``sg13g2_buf_2`` where one lies within 120 um (one pin), else a new
+``sg13g2_buf_2`` placed in the row beside the pin with every other cell
+locked (29 pins). Double spacing remains the script's choice for a net whose
+wire carries most of the load and whose coupling, halved, would bring it
+under the aim. No net met that here.
+
+The stage routes the 61 touched nets incrementally, checks placement,
+routes and antennas, and runs the analysis again. Because the router prints
+a warning once a session, ``flow/coupling_check.tcl`` runs the analysis once
+more in a session of its own on the saved database, and fails on any
+flagged input; ``make coupling-check-fails`` sees it fail on release 1.2's
+top.
+
+Decap cells and fill
+--------------------
+
+Fill goes into each level's stream alone, in its top cell, and never over a
+cell on a device layer, as sign-off's decks require. ``flow/fill.py`` runs
+the kit's own filler (``filler.py`` and its three macros) from the kit's
+installation. The kit fills only inside a seal ring, so the script hands it
+the die in tiles of 250 um, each with a temporary frame, and draws the
+keep-outs on the kit's nofill layers: cell outlines on Activ and GatPoly,
+each SRAM's and partition's footprint on every layer that it draws, the
+outside of the top's L, and 1.2 um from the die's edges (3.1 um on the top
+metals). The kit's metal pattern, squares of 3.5 to 4 um on a 5 to 6 um
+grid, fits few places between routed wires and left the levels at 21 to 27%
+on Metal1 to Metal5 against the 35% minimum, so own squares and strips of 1
+to 4.4 um, 0.5 um apart and 0.43 um from any drawn shape, replace its metal
+step. They fill each metal layer in a run of its own, beside the kit's.
+
+No Activ fill may lie over a cell, and the partition's rows, fill cells
+included, cover 65% of its die at 33.4% Activ. With the rest filled the
+partition stood at 33.8% against the kit's global minimum of 35%. The
+tape-out stage therefore swaps each fill cell of four sites for an
+``sg13g2_decap_4`` and each of eight sites for two, which carry 3.54 um2 of
+Activ against 2.49 in a fill cell of four sites, and takes back any swap
+that the router's check flags. The partition then reads 38.6%. The top's
+own rows did the same: its Activ read 31.05% over a chip area that counts
+the empty notch, and the swap adds about 4.3% of the die. There the router
+flagged 35,743 violations after the swap, where top-level Metal1 wires cross
+fill cells and short to a decap cell's supply metal, so 9,829 of the
+499,605 swaps were taken back.
+
+TopMetal2 over each partition belongs to the top, whose supply straps cover
+67% of it, 19.5 um wide with gaps of 10.5 um, too narrow for the 5 um
+minimum of TopMetal2 fill and its 3 um spacing. Fill in the partition's own
+cell would have to suit all four placements at once, and the placements sit
+at steps of 5.28 um against the straps' pitch of 30 um: no band of 5 um lies
+under a strap or 3 um clear of one in all four. The partition therefore
+leaves TopMetal2 empty, and its own density check fails the kit's global
+minimum of 25% on that layer. ``signoff/pending`` lists that one rule, and
+``make partition-density`` holds TopMetal2 over each placed partition at the
+top within the kit's window of 25 to 70%.
+
+Fill adds capacitance to nearby wires that the extraction of the routed
+database does not see. ``make fill-timing`` extracts each level with its
+fill as metal of a grounded net, which couples more than floating fill can,
+and times both levels flat at the slow and fast corners on that bound.
+
+``make drc-extra`` checks the top's filled stream with the kit's extra DRC
+rules too, which the release bars leave out at this size. The run holds
+about 27 GB and takes hours, so it cannot share the machine with a whole
+sign-off of the top.
+
+Frozen tables
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Kept
+     - Left out, and why
+   * - Partition
+     - netlist, logic, clock tree, placement, pins, pin order, outline,
+       ports, and the wires and vias of every layer from Metal1 to
+       TopMetal1
+     - Base layers, since fill cells become decap cells. The goals allow no
+       cell added, moved, resized or removed and no net rerouted.
+   * - Top
+     - logic, clock tree, placement, pins, pin order, outline, ports
+     - Netlist and base layers, since 29 buffers are new, one spare is
+       joined and fill cells become decap cells. No cell of release 1.2
+       moves, changes size or goes.
 
 Sizes and margins
 =================
