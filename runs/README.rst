@@ -272,6 +272,51 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 0
      - 893,641
+   * - 20
+     - both
+     - extraction compared with sign-off's net by net on release 1.2's layouts; flat timing on the new extraction
+     - +0.973 (flat)
+     - 0
+     - +0.061 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - 21
+     - partition
+     - tape-out ECO (decap cells, fill), whole sign-off, SIGNOFF OPEN on TM2.c alone
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 1 (TM2.c)
+     - 468,425
+   * - 21
+     - top
+     - tape-out ECO (30 SRAM input buffers), sign-off slack, electrical, clocks, frozen
+     - +0.974
+     - 0
+     - +0.161
+     - 0
+     - 0
+     - n/a
+   * - 22
+     - partition
+     - release run 1.3, clean clone of d7c00cf, SIGNOFF FAIL on TM2.c alone (open row)
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 1 (TM2.c)
+     - 468,425
+   * - 22
+     - top
+     - release run 1.3: stopped by the memory limit in DRC; with decap cells (27b11ea) 24 checks passed, run not ended
+     - +0.974
+     - 0
+     - +0.161
+     - 0
+     - not finished
+     - n/a
 
 RTL freeze
 ==========
@@ -290,4 +335,5 @@ its whole run on the corner views (record 16). Until then the top's came from
 its whole run after hot-spot steps 1 and 2 (record 13), which the release run
 of 1.0 (record 15) met within 2%. The rows of the ECO's configurations
 (``fec_channel_eco``, ``lanier_fec_eco``) were written by their whole runs of
-record 18.
+record 18, and the partition's rows of release 1.3 (``fec_channel_tapeout``)
+by its whole run of record 21. The top has no rows of release 1.3 yet: the record can be written only by a whole run of its own, and the top's whole runs of this release were the release runs.
