@@ -12,8 +12,8 @@ BIST of all 20 SRAMs.
 
 ![Routed top level: the four partitions in magenta, the FIFO SRAMs in cyan, standard cells in grey, signal pins as green (Metal3) and red (Metal2) arrows; grid and wiring hidden](doc/images/lanier_fec.png)
 
-The picture is the routed top of release 1.3, drawn by `make tapeout-pictures` from its
-layout: the four partitions (magenta) in a column on the west edge, the four egress FIFO
+The picture is the routed top of release 1.3 with its decap cells (commit 27b11ea), drawn
+from its layout by the picture step of `make tapeout-pictures`: the four partitions (magenta) in a column on the west edge, the four egress FIFO
 SRAMs (cyan) under the notch that holds the MAC, the standard-cell regions (grey dots, fill
 hidden) in the strip, the band and the egress corner, and the signal pins on the edges. The
 partition's own picture is `doc/images/fec_channel.png` (its four banks in cyan).
@@ -85,9 +85,9 @@ Liberty views.
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | not finished | sign-off mutants |
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
-The IR maps of both rails from the flat run are `doc/images/ir_vdd.png` and
-`doc/images/ir_vss.png`. The maps before and after the hot-spot changes of 1.0 are beside them
-(record 13).
+The IR maps of both rails, `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`, are release
+1.2's (record 19); the flat IR run of release 1.3 read the same worst drops. The maps before and
+after the hot-spot changes of 1.0 are beside them (record 13).
 
 ## Closed and open
 
