@@ -45,9 +45,11 @@ Changes since 1.2 (records 20 to 22):
   have a buffer beside the pin (one spare, 29 new); their slow edges came from weak drivers,
   so double spacing did not cure them. The analysis in a fresh session flags none.
 - Density fill in both GDS, by the kit's filler run from its installation and own metal
-  shapes where its pattern falls short; the partition's fill cells of four and eight sites
-  are decap cells, for Activ density. Both levels' sign-off runs the kit's density rules.
-- The top's extra-rules DRC on the filled release layout (`make drc-extra`).
+  shapes where its pattern falls short. Both levels' sign-off runs the kit's density rules.
+- `make drc-extra` checks release 1.3's filled top with the kit's extra rules; it has not run
+  to its end (see Closed and open).
+- Fill cells of four and eight sites are decap cells at both levels (the top's since commit
+  27b11ea, after the release run).
 - No RTL change; the top's pins, outline and abstract are release 1.2's, and no cell of 1.2
   moved, was removed or resized.
 
@@ -111,7 +113,14 @@ Open, with `signoff/pending`:
   stands in: TopMetal2 over each placed partition reads 66.5 to 67.3% at the top, inside the
   kit's 25 to 70%. The top's levels check then sees the partition open and stays open
   (`levels:fec_channel`, a row of its own). Under the release bars an open row fails, so
-  neither level is signed off (record 22).
+  neither level can be signed off while the row stands (record 22).
+- The top's sign-off with its decap cells (commit 27b11ea) has not ended: its DRC with the
+  density rules, LVS, IR and mutants are not known, nor its Activ density with the decap cells,
+  which the swapped cells' Activ puts near 35.3% against the kit's 35% (an estimate from the
+  cell counts, not a measurement). Without them the release run read 31.05% and failed
+  `AFil.g`. The project's own checks ran on release 1.3's top without the decap cells. The top
+  has no rows in `runs/signoff.csv` for release 1.3, since the record can be written only by a
+  whole run of its own.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's filled layout. The run holds about 27 GB and takes hours at this size: on release 1.2's
   unfilled top it was stopped after about two and a half hours without a result, and beside a
