@@ -737,15 +737,17 @@ Activ, GatPoly, TopMetal1 and TopMetal2; own squares and strips of 1 to
 4.4 um fill Metal1 to Metal5, where the kit's pattern left the levels at 21
 to 27% against the 35% minimum, and top up Activ. Fill keeps the kit's
 spacing to every drawn shape, rails, straps and pins included, and no Activ
-or GatPoly fill lies over a cell. The partition's fill cells of four and
-eight sites are decap cells of the same width, since no Activ fill may lie
+or GatPoly fill lies over a cell. Fill cells of four and eight sites are
+decap cells of the same width at both levels, since no Activ fill may lie
 over a cell and the rows alone left Activ under its minimum.
 
 The partition leaves TopMetal2 free for the top's supply straps, which cover
 67% of it over each partition, and the top's fill keeps off the partitions'
 footprints on every layer. Your chip's fill need not enter the block: the
-abstract blocks every layer over the L, and the block passes the kit's
-density rules on its own (record 22). Fill adds capacitance that the
+abstract blocks every layer over the L. The block's stream without decap
+cells in the top's rows read Activ at 31.05% against the kit's minimum of
+35%, over a chip area that counts the empty notch; with them, as now built,
+its density had not been read when this was written (record 22). Fill adds capacitance that the
 extraction of the routed database does not see; ``make fill-timing`` bounds
 it by extracting the fill as grounded metal, and both levels still meet
 setup and hold at the slow and fast corners (record 22).
