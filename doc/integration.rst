@@ -770,9 +770,12 @@ Known limits
   grid's resistance up to the taps, and dynamic drop, are not included.
 * The partition alone does not meet the kit's global TopMetal2 density
   minimum of 25%: that layer over the partitions is the top's, whose straps
-  cover 67% of it, and the partition leaves it empty. The top, which holds
-  the partitions, passes every density rule. The partition's sign-off lists
-  the rule as open, and so the top's levels check (``signoff/pending``).
+  cover 67% of it, and the partition leaves it empty. At the top the layer
+  reads 58.56%, within the kit's window. The partition's sign-off lists the
+  rule as open, and so the top's levels check (``signoff/pending``).
+* The top's Activ density read 31.05% without decap cells in its rows,
+  under the kit's minimum of 35%; with them it had not been read when this
+  page was written (record 22).
 * The top's sign-off DRC runs the kit's main rules and its density rules,
   as the release bars do at this size. The extra rules passed once on
   release 1.1's layout (``make drc-extra``, record 16); they have not run to
