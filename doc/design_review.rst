@@ -561,8 +561,9 @@ run that settles it.
        drops base layers. The top, at 31.05% over an area that counts the
        empty notch, gets the same swap, less the 2% of swaps that short to
        top-level Metal1 wires.
-     - Sign-off drc with ``[decks] density = true`` at both levels
-       (records 21 and 22).
+     - Partition sign-off drc with ``[decks] density = true`` (records 21
+       and 22). The top's run with its decap cells had not ended when this
+       was written (record 22).
    * - G5
      - The top's supply straps cover 67% of TopMetal2 over each partition,
        with 10.5 um gaps, too narrow for 5 um of fill and 3 um on each side.
@@ -578,13 +579,14 @@ run that settles it.
    * - G6
      - The kit's metal fill pattern left the routed levels at 21 to 27% on
        Metal1 to Metal5 against the 35% minimum, and its gaps were too
-       narrow for more. Own fill at 0.5 um spacing then put six 800 um
-       windows of the top's egress corner at 75.7 to 76.1%, over the 75%
-       maximum.
+       narrow for more. The top's first filled stream then put six 800 um
+       windows at 75.7 to 76.1%, over the 75% maximum.
      - Medium
-     - Own fill squares of 1 to 4.4 um replace the kit's metal step, at
-       0.5 um spacing in the partition and 1.2 um at the top.
-     - Sign-off drc with density at both levels (record 21).
+     - Own fill squares of 1 to 4.4 um replace the kit's metal step, 0.5 um
+       apart. The windows over 75% were the notch, which the first fill
+       took from the die's box; the top's fill now keeps inside its L.
+     - Partition sign-off drc with density (record 21); the top's window
+       rules not yet judged on the final stream (record 22).
    * - G7
      - Fill adds capacitance that the extraction of the routed database
        does not see.
