@@ -111,10 +111,12 @@ partition, against 7 min 52 s in one piece.
 The kit's metal pattern (3.5 to 4 um squares on a 5 to 6 um grid) left the
 partition at 21 to 27% on Metal1 to Metal5 against the 35% minimum, and
 topping it up reached only 29 to 35%, since its gaps are too narrow. Own
-squares and strips of 1 to 4.4 um replace its metal step. At 0.5 um spacing
-the top's first filled stream failed ``M1Fil.k`` to ``M5Fil.k``: six 800 um
-windows of the egress corner at 75.7 to 76.1% against the 75% maximum. The
-top's own metal fill now keeps 1.2 um between shapes.
+squares and strips of 1 to 4.4 um replace its metal step. The top's
+first filled stream failed ``M1Fil.k`` to ``M5Fil.k``: six 800 um windows at
+x 2,800 to 3,915 um and y 3,600 to 5,080 um read 75.7 to 76.1% against the
+75% maximum. They lay over the notch, which that fill had taken from the
+die's box and filled; the fill now keeps inside the top's L, and keeps the
+partitions clear as it does the SRAMs.
 
 TopMetal2 over each partition belongs to the top's supply straps (67% of the
 partition's area, 10.5 um gaps, too narrow for the 5 um minimum fill and its
