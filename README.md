@@ -157,7 +157,7 @@ Known limits that no check covers:
 | Command | What it does |
 |---|---|
 | `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, then release 1.3 as an ECO on 1.2 with its views, fill and hand-off in `build/tapeout/` (11 min 56 s on 8 threads in the release run of record 22) |
-| `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (719 s in a clean clone of commit 85d5898, with an empty home folder) |
+| `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (746 s in a clean clone of commit 664a54b, with an empty home folder) |
 | `make signoff` | Every level from a clean build through the sign-off command (`signoff/*_tapeout.toml`), then the project's own checks on release 1.3 (`make tapeout-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check, TopMetal2 over the partitions, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make tapeout`, `make eco` | Release 1.3, or release 1.2, alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
