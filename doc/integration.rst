@@ -744,10 +744,10 @@ over a cell and the rows alone left Activ under its minimum.
 The partition leaves TopMetal2 free for the top's supply straps, which cover
 67% of it over each partition, and the top's fill keeps off the partitions'
 footprints on every layer. Your chip's fill need not enter the block: the
-abstract blocks every layer over the L. The block's stream without decap
-cells in the top's rows read Activ at 31.05% against the kit's minimum of
-35%, over a chip area that counts the empty notch; with them, as now built,
-its density had not been read when this was written (record 22). Fill adds capacitance that the
+abstract blocks every layer over the L. With decap cells in the top's rows
+every global density passes (Activ 35.32% against 35%, record 22). The
+kit's 800 um windows over the notch fail their minimum coverage, because
+sign-off counts the die's bounding box as the chip; the notch is yours. Fill adds capacitance that the
 extraction of the routed database does not see; ``make fill-timing`` bounds
 it by extracting the fill as grounded metal, and both levels still meet
 setup and hold at the slow and fast corners (record 22).
@@ -773,9 +773,9 @@ Known limits
   cover 67% of it, and the partition leaves it empty. At the top the layer
   reads 58.56%, within the kit's window. The partition's sign-off lists the
   rule as open, and so the top's levels check (``signoff/pending``).
-* The top's Activ density read 31.05% without decap cells in its rows,
-  under the kit's minimum of 35%; with them it had not been read when this
-  page was written (record 22).
+* The kit's density windows over the notch fail (``signoff/pending``),
+  since sign-off judges the die's bounding box. Your fill of the notch,
+  around the MAC, decides them in the chip.
 * The top's sign-off DRC runs the kit's main rules and its density rules,
   as the release bars do at this size. The extra rules passed once on
   release 1.1's layout (``make drc-extra``, record 16); they have not run to

@@ -6,8 +6,8 @@ failed the release bars on the one rule that ``signoff/pending`` lists, the
 top's sign-off was stopped by the machine's memory limit, and its density
 log showed the top's Activ under the kit's minimum. The top was then given
 decap cells as the partition has (commit 27b11ea), rebuilt in the same clone,
-and its sign-off started again; that run had not ended when this record was
-written. Release 1.3 is therefore not signed off.
+and its sign-off started again; that run was stopped at the close of the
+session before its verdict. Release 1.3 is therefore not signed off.
 
 Run of d7c00cf
 --------------
@@ -101,8 +101,21 @@ routing and mutants::
     PASS  macros       11 of 11 items passed, 1661 s
 
 Its timing reports give setup +0.974 ns at slow and hold +0.161 ns at fast
-in ``func`` and ``mbist`` (``shift``: +22.778 ns and +0.161 ns). The
+in ``func`` and ``mbist`` (``shift``: +22.778 ns and +0.161 ns). Its density
+deck then ended: every global density passes, Activ now at 35.32%, but 12
+windows of 800 um each fail ``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``, all
+over the notch (for example x 2,800 to 3,600 um, y 4,000 to 4,800 um).
+Sign-off's density input carries a prBoundary box over the die's bounding
+box, so the deck counts the notch as chip area. ``signoff/pending`` lists
+those rules as 'tool:' rows (commit 6e116fd). The run was stopped at the
+close of the session in the main DRC and LVS, before a verdict. The
 project's checks were not run again on this layout.
+
+.. code-block:: text
+
+    Activ      Density % = 35.32%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 25.08%  [Min = 15.00%]
+    Metal1     Density % = 40.45%  [Min = 35.00%,  Max = 60.00%]
 
 Figures
 -------
@@ -137,7 +150,7 @@ Figures
      - 0.367% / 0.356% (d7c00cf)
    * - Activ density
      - 38.59%
-     - 31.05% (d7c00cf, fails); 67e291f not read yet
+     - 31.05% (d7c00cf, fails); 35.32% (67e291f)
    * - Coverage, lines / branches
      - 99.0% / 99.3%
      -

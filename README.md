@@ -70,7 +70,7 @@ Liberty views.
 | SRAM inputs flagged against switching neighbours | none | | none (30 in 1.2) | own coupling check, fresh session |
 | ECO: cells of 1.2 moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen, goals |
 | ECO: cells added, nets rerouted | | 0, 0 | 29, 78 (record 21, before the decap cells) | sign-off frozen |
-| Density, kit's rules | pass | all but TopMetal2 (0%, open) | Activ 31.05% without decap cells (fails); not read with them | sign-off drc with density |
+| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass (Activ 35.32%); windows over the notch fail (open) | sign-off drc with density |
 | TopMetal2 over each placed partition | 25 to 70% | | 66.5 to 67.3% | own `make partition-density` |
 | DRC main rules, LVS, antenna, with fill | clean | pass | antenna pass; DRC and LVS not finished | sign-off drc, lvs, antenna |
 | Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.44 ns | sign-off clocks (partition), own flat timing (top) |
@@ -114,13 +114,15 @@ Open, with `signoff/pending`:
   kit's 25 to 70%. The top's levels check then sees the partition open and stays open
   (`levels:fec_channel`, a row of its own). Under the release bars an open row fails, so
   neither level can be signed off while the row stands (record 22).
-- The top's sign-off with its decap cells (commit 27b11ea) has not ended: its DRC with the
-  density rules, LVS, IR and mutants are not known, nor its Activ density with the decap cells,
-  which the swapped cells' Activ puts near 35.3% against the kit's 35% (an estimate from the
-  cell counts, not a measurement). Without them the release run read 31.05% and failed
-  `AFil.g`. The project's own checks ran on release 1.3's top without the decap cells. The top
-  has no rows in `runs/signoff.csv` for release 1.3, since the record can be written only by a
-  whole run of its own.
+- The top's sign-off with its decap cells (commit 27b11ea) had not ended at the close of this
+  session; its LVS, main DRC rules, IR and mutants are not known. Its density run did end: every
+  global density passes, Activ at 35.32% against 35% (31.05% without the decap cells), but the
+  kit's 800 um windows over the notch fail `AFil.g2` and `M1Fil.h` to `M5Fil.h`, twelve each.
+  Sign-off's density run takes the die's bounding box as the chip, so it judges the notch, which
+  the chip's MAC takes and the block must leave empty. Two more 'tool:' rows list them; no own
+  check of the windows inside the L stands in yet. The project's own checks ran on release
+  1.3's top without the decap cells. The top has no rows in `runs/signoff.csv` for release 1.3,
+  since the record can be written only by a whole run of its own.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's filled layout. The run holds about 27 GB and takes hours at this size: on release 1.2's
   unfilled top it was stopped after about two and a half hours without a result, and beside a
