@@ -561,9 +561,9 @@ run that settles it.
        drops base layers. The top, at 31.05% over an area that counts the
        empty notch, gets the same swap, less the 2% of swaps that short to
        top-level Metal1 wires.
-     - Partition sign-off drc with ``[decks] density = true`` (records 21
-       and 22). The top's run with its decap cells had not ended when this
-       was written (record 22).
+     - Sign-off drc with ``[decks] density = true``: the partition's
+       (records 21 and 22), and the top's density run with its decap cells,
+       Activ 35.32% (record 22).
    * - G5
      - The top's supply straps cover 67% of TopMetal2 over each partition,
        with 10.5 um gaps, too narrow for 5 um of fill and 3 um on each side.
@@ -595,3 +595,12 @@ run that settles it.
        metal, a bound on floating fill, and times both levels flat at slow
        and fast.
      - ``make fill-timing`` in ``make signoff`` (record 22).
+   * - G8
+     - Sign-off's density run takes the die's bounding box as the chip, so
+       the kit's 800 um windows over the notch, which the chip's MAC takes
+       and the block must leave empty, fail their minimum coverage (twelve
+       each of ``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``).
+     - Medium
+     - None in the block. ``signoff/pending`` lists the rules as 'tool:'
+       rows; the chip's fill around the MAC decides those windows.
+     - The top's density run with decap cells (record 22).
