@@ -102,12 +102,12 @@ for instance in top.each_inst():
     if macros.fullmatch(child.name) or child.name == partition:
         blocks.setdefault(child.cell_index(), []).append(box)
         continue
-    outline = pya.Region(child.shapes(boundary)).bbox()
-    if outline.empty():
+    cell_outline = pya.Region(child.shapes(boundary)).bbox()
+    if cell_outline.empty():
         outline_missing.add(child.name)
         cells.insert(box)
     else:
-        cells.insert(outline.transformed(instance.cplx_trans))
+        cells.insert(cell_outline.transformed(instance.cplx_trans))
 cells.merge()
 if outline_missing:
     say("no outline (189/4) in " + " ".join(sorted(outline_missing)) + ", their boxes are used")
@@ -420,6 +420,16 @@ added["Activ"] += count
 # Write the filled layout
 for name in fill_layers:
     say(f"{name}: {added.get(name, 0)} fill shapes in all")
+# Mark an outline that is not its box as the prBoundary (189/0), which the kit's density deck
+# takes as the chip's area; without it the deck measures the layout's extent, the box, and
+# counts the notch that the block leaves empty.
+pr_boundary = layout.layer(189, 0)
+if not outside.is_empty():
+    if top.shapes(pr_boundary).is_empty():
+        top.shapes(pr_boundary).insert(outline)
+        say(f"prBoundary: the outline, {outline.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
+    else:
+        stop(f"{top.name} already holds a prBoundary that may not be its outline")
 # Without dates in the header, the same layout gives the same file
 pathlib.Path(out).parent.mkdir(parents=True, exist_ok=True)
 options = pya.SaveLayoutOptions()
