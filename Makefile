@@ -471,6 +471,21 @@ partition-density-fails: $(T)/6_final.gds
 	  echo "partition density: a minimum of 90% passed"; exit 1; \
 	fi; grep -m1 -E '^partition density: FAIL, TopMetal2' $(CHECKS)/partition_density_fails.log
 
+# The kit's density windows that overlap the top's notch, over their part inside the L. The kit's
+# deck counts a window's part outside the prBoundary as empty, so these windows fail there
+# however full the block is beside the notch, which is the chip's (signoff/pending).
+.PHONY: notch-density notch-density-fails
+notch-density: $(T)/6_final.gds
+	klayout -zz -r scripts/notch_density.py -rd gds=$(T)/6_final.gds
+
+# Check that the same windows fail when judged over their whole area, the notch counted empty
+notch-density-fails: $(T)/6_final.gds
+	mkdir -p $(CHECKS)
+	@if klayout -zz -r scripts/notch_density.py -rd gds=$(T)/6_final.gds -rd outline=box \
+	  > $(CHECKS)/notch_density_fails.log 2>&1; then \
+	  echo "notch density: the windows judged over the notch passed"; exit 1; \
+	fi; grep -m1 -E '^notch density: FAIL, [0-9]+ of [0-9]+ window layers' $(CHECKS)/notch_density_fails.log
+
 # Fill against timing. Each level is extracted with its stream's fill taken in as grounded
 # metal, which bounds what the floating fill adds, and timed flat at the slow and fast
 # corners, the partition alone too. The top's extraction sees the partitions and SRAMs by
@@ -504,6 +519,7 @@ tapeout-checks:
 	$(MAKE) start-checksums || status=1; \
 	$(MAKE) -k $(TAPEOUT_VARIABLES) lef-compare spef-compare spef-compare-fails coupling-check-fails || status=1; \
 	$(MAKE) -k $(TAPEOUT_VARIABLES) partition-density partition-density-fails || status=1; \
+	$(MAKE) -k $(TAPEOUT_VARIABLES) notch-density notch-density-fails || status=1; \
 	$(MAKE) $(TAPEOUT_VARIABLES) T_START=$(T) lef-compare-fails || status=1; \
 	$(MAKE) $(TAPEOUT_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs || status=1; \
 	$(MAKE) -k $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) checks CHECK_STAGE=6_final || status=1; \
