@@ -596,11 +596,20 @@ run that settles it.
        and fast.
      - ``make fill-timing`` in ``make signoff`` (record 22).
    * - G8
-     - Sign-off's density run takes the die's bounding box as the chip, so
-       the kit's 800 um windows over the notch, which the chip's MAC takes
-       and the block must leave empty, fail their minimum coverage (twelve
-       each of ``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``).
+     - The top's stream carried no prBoundary, so the kit's density deck
+       took the layout's extent, the L's bounding box, as the chip: twelve
+       800 um windows of each of ``AFil.g2`` and ``M1Fil.h`` to ``M5Fil.h``
+       over the notch, which the chip's MAC takes and the block must leave
+       empty, failed their minimum. They were first listed as the tool's.
+       With the boundary in, the deck still counts the part of a window
+       outside it as empty, and the six windows of each rule that overlap
+       the notch fail however full the L is beside them.
      - Medium
-     - None in the block. ``signoff/pending`` lists the rules as 'tool:'
-       rows; the chip's fill around the MAC decides those windows.
-     - The top's density run with decap cells (record 22).
+     - ``flow/fill.py`` writes an outline that is not its box into the
+       stream as the prBoundary: the deck measures the top over its L
+       (17.68 mm2) and every global density and every window inside the L
+       passes. The six windows over the notch stay in ``signoff/pending``
+       as the tool's, with ``make notch-density`` standing in: each window
+       that overlaps the notch, judged over its part inside the L.
+     - Sign-off drc with density in the release run (record 23);
+       ``make notch-density`` and ``make notch-density-fails``.

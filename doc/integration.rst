@@ -21,7 +21,8 @@ the IDCODE, and spare cells on release 1.1's layouts. Every cell of release
 1.2 keeps its place and size.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-it comes from the release run of 1.3 (record 22). The figures will change
+it comes from the release runs of 1.3 (records 22 and 23, which built the
+same DEFs; the second's top stream adds its prBoundary). The figures will change
 with a new layout, so each sits in a table of its own.
 
 Hand-off
@@ -113,7 +114,8 @@ extracted as grounded metal, a bound on what floating fill adds.
      -
      - +3.606 / +0.079
 
-These come from the release run of commit d7c00cf (record 22), with the logs
+These come from the release run of commit 55dff67 (record 23), equal to those
+of commit d7c00cf (record 22), with the logs
 in ``build/tapeout/checks/flat`` and ``build/tapeout/checks/fill_bound``. The
 flat runs found no pin over its slew or load limit; the pin nearest its
 limit was an egress FIFO address pin at 0.352 ns against 0.595 ns at slow.
@@ -121,7 +123,7 @@ The core clock's insertion was 3.435 ns and its skew 0.610 ns at slow.
 
 Sign-off's figures, which time each level on its own extraction with the
 partition by its Liberty views at the top, are in the README and in the
-release run (record 22).
+release runs (records 22 and 23).
 
 Outline and placement
 =====================
@@ -485,7 +487,7 @@ The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
 sustained virus window (sign-off power of the release run, record 17, each
 partition counted with its own run's 31.79 mW), so at 1.25 times that each
 rail carries about 200 mA through the taps. The flat IR run over both
-levels (``make flat-ir``, record 22) fed the grid at the taps alone and found
+levels (``make flat-ir``, record 23) fed the grid at the taps alone and found
 the drops below. What is left of the 2% is yours for the chip grid
 between the supply and the taps, which also feeds the MAC.
 
@@ -498,13 +500,13 @@ between the supply and the taps, which also feeds the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.367% (4.40 mV)
+     - 0.368% (4.42 mV)
      - 2% (24 mV)
-     - 1.633% (19.60 mV)
+     - 1.632% (19.58 mV)
    * - ``VSS``
-     - 0.356% (4.27 mV)
+     - 0.358% (4.29 mV)
      - 2% (24 mV)
-     - 1.644% (19.73 mV)
+     - 1.642% (19.71 mV)
 
 The worst drop of both rails lies in the egress corner under the notch, at
 ``core_clk`` leaf buffers, 2.7 mm (``VDD``) and 3.6 mm (``VSS``) from the west
@@ -517,7 +519,7 @@ has no other clock buffer within 10 um along it. The hot-spot check of the
 same run found no tile more than 0.75 mV over its surroundings on either rail.
 The block's planned shares, 0.625% inside each partition and
 1.375% in the top at 1.25 times the virus, add up to the whole 2%, but the
-drops measured there (0.141% and 0.275% on ``VDD``) leave most of it free.
+drops measured there (0.141% and 0.276% on ``VDD``) leave most of it free.
 
 Test
 ====
@@ -744,13 +746,18 @@ over a cell and the rows alone left Activ under its minimum.
 The partition leaves TopMetal2 free for the top's supply straps, which cover
 67% of it over each partition, and the top's fill keeps off the partitions'
 footprints on every layer. Your chip's fill need not enter the block: the
-abstract blocks every layer over the L. With decap cells in the top's rows
-every global density passes (Activ 35.32% against 35%, record 22). The
-kit's 800 um windows over the notch fail their minimum coverage, because
-sign-off counts the die's bounding box as the chip; the notch is yours. Fill adds capacitance that the
+abstract blocks every layer over the L. The top's stream carries its L as
+the prBoundary (189/0), so the kit's density deck measures the block over
+the L and not over its bounding box. With decap cells in the top's rows
+every global density passes over the L (Activ 39.73% against 35%, record
+23). The notch is yours: the kit's deck counts the part of an 800 um window
+outside the prBoundary as empty, so the six windows that overlap the notch
+read under their minimum on the block alone; over their part inside the L
+they read 31.5 to 62.4% (``make notch-density``), and your fill of the notch
+decides them in the chip. Fill adds capacitance that the
 extraction of the routed database does not see; ``make fill-timing`` bounds
 it by extracting the fill as grounded metal, and both levels still meet
-setup and hold at the slow and fast corners (record 22).
+setup and hold at the slow and fast corners (records 22 and 23).
 
 Known limits
 ============
@@ -773,9 +780,11 @@ Known limits
   cover 67% of it, and the partition leaves it empty. At the top the layer
   reads 58.56%, within the kit's window. The partition's sign-off lists the
   rule as open, and so the top's levels check (``signoff/pending``).
-* The kit's density windows over the notch fail (``signoff/pending``),
-  since sign-off judges the die's bounding box. Your fill of the notch,
-  around the MAC, decides them in the chip.
+* The kit's density windows that overlap the notch fail on the block alone
+  (``signoff/pending``), since the deck counts a window's part outside the
+  prBoundary as empty. Over their part inside the L they pass
+  (``make notch-density``). Your fill of the notch, around the MAC, decides
+  them in the chip.
 * The top's sign-off DRC runs the kit's main rules and its density rules,
   as the release bars do at this size. The extra rules passed once on
   release 1.1's layout (``make drc-extra``, record 16); they have not run to
@@ -791,4 +800,4 @@ Known limits
   sign-off and the flat timing read the kit's, which gives 0.064 pF (Design
   review, section Findings of release 1.1, E6).
 * Sign-off of both levels with the release bars is recorded in the release
-  run (record 22). The project's overview gives its result.
+  runs (records 22 and 23). The project's overview gives its result.

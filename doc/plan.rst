@@ -774,6 +774,25 @@ flagged 35,743 violations after the swap, where top-level Metal1 wires cross
 fill cells and short to a decap cell's supply metal, so 9,829 of the
 499,605 swaps were taken back.
 
+The kit's density deck takes the prBoundary (189/0) as the chip's area and,
+without one, the layout's extent. For the top that extent is the bounding box
+of the L, and the kit's 800 um windows over the empty notch read under their
+minimum coverage, twelve for each layer with a window rule. The notch is the
+chip's, for its MAC, and the block must leave it empty. ``flow/fill.py``
+therefore writes an outline that is not its box into the stream as the
+prBoundary, so the deck measures the top over its L, 17.68 mm2 of its
+19.89 mm2 box, and no longer judges the windows that lie in the notch. The
+partition's outline is its box, and its stream gets none. The deck still
+counts the part of a window outside the prBoundary as empty, so the six
+windows of each rule that overlap the notch fail their minimum however full
+the L is beside it: with the notch empty, five of the six could reach 25%
+only with 95% or more of their part inside the L covered, and two of those
+not at all. ``signoff/pending`` lists those rules as the tool's, and
+``make notch-density`` stands in. It takes the kit's window grid and rule
+values, and judges each layer of each window that overlaps the notch over
+the window's part inside the L; ``make notch-density-fails`` judges the same
+windows over their whole area, as the deck does, and must fail.
+
 TopMetal2 over each partition belongs to the top, whose supply straps cover
 67% of it, 19.5 um wide with gaps of 10.5 um, too narrow for the 5 um
 minimum of TopMetal2 fill and its 3 um spacing. Fill in the partition's own
