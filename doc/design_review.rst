@@ -585,8 +585,10 @@ run that settles it.
      - Own fill squares of 1 to 4.4 um replace the kit's metal step, 0.5 um
        apart. The windows over 75% were the notch, which the first fill
        took from the die's box; the top's fill now keeps inside its L.
-     - Partition sign-off drc with density (record 21); the top's window
-       rules not yet judged on the final stream (record 22).
+     - Partition sign-off drc with density (record 21); the top's density
+       deck in the release run of record 23 (its sign-off was then killed
+       by the memory limit): every window inside the L passes, and only
+       those of G8 over the notch fail.
    * - G7
      - Fill adds capacitance that the extraction of the routed database
        does not see.

@@ -317,6 +317,24 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - not finished
      - n/a
+   * - 23
+     - partition
+     - release run 1.3, clean clone of 55dff67 (top's stream with its prBoundary), SIGNOFF FAIL on TM2.c alone (open row)
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 1 (TM2.c)
+     - 468,425
+   * - 23
+     - top
+     - release run 1.3: killed by the memory limit after 24 checks, with the extra-rules DRC beside it; run again alone at a29d360: 24 checks passed, LVS error on the partition inside, not ended when written
+     - +0.974
+     - 0
+     - +0.161
+     - 0
+     - not finished
+     - n/a
 
 RTL freeze
 ==========

@@ -18,14 +18,16 @@ SRAMs (cyan) under the notch that holds the MAC, the standard-cell regions (grey
 hidden) in the strip, the band and the egress corner, and the signal pins on the edges. The
 partition's own picture is `doc/images/fec_channel.png` (its four banks in cyan).
 
-**Status: release 1.3, commit d7c00cf, not signed off.** The release run (record 22) rebuilt
-releases 1.1 and 1.2 and built 1.3 in 12 minutes, and every one of the project's own checks
-passed on it but one whose pattern missed the tool's message (since mended). The partition's
-sign-off failed the release bars only on the open row below, its TopMetal2 density. The top's
-sign-off ran out of memory during DRC, and its density deck had read the top's Activ at 31.05%
-against the kit's 35%. Commit 27b11ea gives the top decap cells as the partition has; its
-sign-off had passed 24 checks, timing and the frozen check among them, but had not ended when
-this was written. The top's extra-rules DRC has not run on 1.3.
+**Status: release 1.3, commit a29d360, not signed off.** The second release run (record 23, a
+clean clone of commit 55dff67) rebuilt releases 1.1 and 1.2 and built 1.3 in 22 minutes, and
+every one of the project's own checks passed on it. The partition's sign-off failed the release
+bars only on its open TopMetal2 density row. The top's sign-off was killed by the memory limit
+after 24 checks, because the extra-rules DRC had been started beside it; run again alone in the
+same clone at commit a29d360, its sign-off passed 24 checks, timing, the frozen check and the
+macros among them, but its LVS stopped with an error on the partition inside it: sign-off takes
+a macro's layout as clean only from a signed-off run of that macro, and the partition's runs end
+on its open TopMetal2 row. Its DRC, density and IR were still running when this was written. The
+top's extra-rules DRC has not run to its end on 1.3.
 
 Release 1.3 is an ECO on release 1.2's layouts, which `make` rebuilds first, as it rebuilds
 release 1.1 (commit 6fdf4df) from the frozen tree in `rtl/`, `flow/` and `constraints/`;
@@ -33,7 +35,7 @@ release 1.2's RTL and test changes are the patches in `eco/` (Lanier-FEC plan, R
 as an ECO, and Release 1.3 as a tape-out ECO). Release 1.2 is commit 7738663 and release 1.0
 commit 96e839c; records 16, 19 and 22 say how to rebuild them.
 
-Changes since 1.2 (records 20 to 22):
+Changes since 1.2 (records 20 to 23):
 
 - Parasitics that agree with sign-off's. The flow's extraction read a quarter to a third of
   sign-off's Elmore delay at the median, because the platform's RC script left the via
@@ -49,18 +51,19 @@ Changes since 1.2 (records 20 to 22):
 - `make drc-extra` checks release 1.3's filled top with the kit's extra rules; it has not run
   to its end (see Closed and open).
 - Fill cells of four and eight sites are decap cells at both levels (the top's since commit
-  27b11ea, after the release run).
+  27b11ea).
+- The top's stream carries its L as the prBoundary (commit 78f3c62), so the kit's density deck
+  measures the top over the L and not over its bounding box; `make notch-density` judges the
+  kit's windows that overlap the notch over their part inside the L.
 - No RTL change; the top's pins, outline and abstract are release 1.2's, and no cell of 1.2
   moved, was removed or resized.
 
 ## Targets and results
 
-Figures come from the release run of record 22: the partition's and the project's own checks
-from `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit d7c00cf, the top's
-sign-off figures from its run with the release bars after commit 27b11ea gave it decap cells,
-in the same clone, which had not ended when they were read (its timing reports). The flat
-figures are of d7c00cf's top, before its decap cells. Those marked *SRAM* rest on the kit's SRAM
-Liberty views.
+Figures come from the release run of record 23: the partition's and the project's own checks
+from `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 55dff67, the top's
+sign-off figures from its run with the release bars in the same clone at commit a29d360, which
+built the same layouts. Those marked *SRAM* rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -70,14 +73,15 @@ Liberty views.
 | SRAM inputs flagged against switching neighbours | none | | none (30 in 1.2) | own coupling check, fresh session |
 | ECO: cells of 1.2 moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen, goals |
 | ECO: cells added, nets rerouted | | 0, 0 | 29, 78 (record 21, before the decap cells) | sign-off frozen |
-| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass (Activ 35.32%); windows over the notch fail (open) | sign-off drc with density |
+| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass over the L (Activ 39.73%, kit's deck run on the release stream); six windows per rule over the notch fail (open) | sign-off drc with density |
+| Density windows that overlap the notch, over their part inside the L | 25 to 65% (Activ), 25 to 75% (metals) | | 31.51 to 62.42% (84 window layers) | own `make notch-density` |
 | TopMetal2 over each placed partition | 25 to 70% | | 66.5 to 67.3% | own `make partition-density` |
-| DRC main rules, LVS, antenna, with fill | clean | pass | antenna pass; DRC and LVS not finished | sign-off drc, lvs, antenna |
+| DRC main rules, LVS, antenna, with fill | clean | pass | antenna pass; LVS error on the partition inside (not signed off); DRC not finished | sign-off drc, lvs, antenna |
 | Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.44 ns | sign-off clocks (partition), own flat timing (top) |
 | Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.61 ns | sign-off clocks (partition), own flat timing (top) |
 | Setup and hold, flat over both levels | >= 0 | | +0.973 ns / +0.061 ns | own flat timing, worst mode and corner |
 | Setup and hold, flat, fill as grounded metal | >= 0 | | +0.957 ns / +0.079 ns | own `make fill-timing` |
-| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.367% / 0.356% worst | own flat IR run (VDD / VSS) |
+| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.368% / 0.358% worst | own flat IR run (VDD / VSS) |
 | IR hot spots on the flat map | none | | 0 on VDD, 0 on VSS | own hot-spot listing |
 | Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | not reported | sign-off ir |
 | Power over the sustained virus window | | 31.8 mW | not reported with four partitions | sign-off power |
@@ -101,7 +105,7 @@ frozen checks, the spare cells, the frozen top pins, parasitics that equal sign-
 net, the 30 SRAM inputs flagged against switching neighbours, density fill of both levels, the
 hand-off views with their manifest, the IR hot spots (none on the flat map of either rail), the
 memory BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, and
-every sign-off check of both levels but the two rows below.
+every sign-off check of both levels but those of the open rows below.
 
 Open, with `signoff/pending`:
 
@@ -113,22 +117,32 @@ Open, with `signoff/pending`:
   stands in: TopMetal2 over each placed partition reads 66.5 to 67.3% at the top, inside the
   kit's 25 to 70%. The top's levels check then sees the partition open and stays open
   (`levels:fec_channel`, a row of its own). Under the release bars an open row fails, so
-  neither level can be signed off while the row stands (record 22).
-- The top's sign-off with its decap cells (commit 27b11ea) had not ended at the close of this
-  session; its LVS, main DRC rules, IR and mutants are not known. Its density run did end: every
-  global density passes, Activ at 35.32% against 35% (31.05% without the decap cells), but the
-  kit's 800 um windows over the notch fail `AFil.g2` and `M1Fil.h` to `M5Fil.h`, twelve each.
-  Sign-off's density run takes the die's bounding box as the chip, so it judges the notch, which
-  the chip's MAC takes and the block must leave empty. Two more 'tool:' rows list them; no own
-  check of the windows inside the L stands in yet. The project's own checks ran on release
-  1.3's top without the decap cells. The top has no rows in `runs/signoff.csv` for release 1.3,
-  since the record can be written only by a whole run of its own.
+  neither level can be signed off while the row stands (records 22 and 23).
+- The top's density windows that overlap the notch (`drc:rule/AFil.g2` and `drc:rule/M*Fil.h`,
+  six windows each). The kit's density deck counts the part of a window outside the
+  prBoundary as empty, so a window that overlaps the notch, which the chip's MAC takes and the
+  block must leave empty, fails the 25% minimum however full the L is beside it. The rows start
+  with 'tool:'. `make notch-density` stands in: it judges each layer of each window that
+  overlaps the notch over the window's part inside the L, and all 84 pass (31.51 to 62.42%);
+  `make notch-density-fails` sees it fail when the windows are judged whole. Every global
+  density and every window inside the L passes the kit's deck (Activ 39.73%, record 23). Record
+  22 had listed these rows as the tool's while the top's stream still lacked its prBoundary,
+  which let the deck judge the whole bounding box; that part was the project's own.
+- The top's LVS stops with an error on the partition inside it (`lvs:inside/fec_channel`):
+  sign-off takes a macro's layout as clean only from a signed-off run of it, and the partition's
+  runs end on its TopMetal2 row above. The partition's own LVS passes on the same stream (10 of
+  10, record 23). A 'tool:' row lists it, as it follows from the partition's row. The top's
+  sign-off of record 23 had not ended when this was written; its DRC, density and IR were still
+  running.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
-  1.3's filled layout. The run holds about 27 GB and takes hours at this size: on release 1.2's
-  unfilled top it was stopped after about two and a half hours without a result, and beside a
-  whole sign-off of the top the machine ran out of memory, which stopped the sign-off. The
-  release run came first. The top's sign-off passes the kit's main and density rules
-  (record 22); the extra rules last passed on release 1.1's layout (record 16).
+  1.3's filled layout. Its parts hold up to 8.5 GB each and it takes hours at this size. Started
+  beside the top's sign-off in the release run of record 23 it filled the machine's memory, and
+  the kernel killed the sign-off (which was then run again alone); a second start was stopped by
+  a memory guard after ten minutes. The top's sign-off runs the kit's main and density rules;
+  the extra rules last passed on release 1.1's layout (record 16).
+- The top has no rows of release 1.3 in `runs/signoff.csv`: the record can be written only by a
+  whole run of its own without the release bars, and the top's whole runs of this release were
+  release runs.
 
 Known limits that no check covers:
 
@@ -158,13 +172,13 @@ Known limits that no check covers:
 
 | Command | What it does |
 |---|---|
-| `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, then release 1.3 as an ECO on 1.2 with its views, fill and hand-off in `build/tapeout/` (11 min 56 s on 8 threads in the release run of record 22) |
+| `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, then release 1.3 as an ECO on 1.2 with its views, fill and hand-off in `build/tapeout/` (21 min 39 s on 8 threads in the release run of record 23) |
 | `make ci` | The test command: both benches, the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (746 s in a clean clone of commit 664a54b, with an empty home folder) |
-| `make signoff` | Every level from a clean build through the sign-off command (`signoff/*_tapeout.toml`), then the project's own checks on release 1.3 (`make tapeout-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check, TopMetal2 over the partitions, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Every level from a clean build through the sign-off command (`signoff/*_tapeout.toml`), then the project's own checks on release 1.3 (`make tapeout-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make tapeout`, `make eco` | Release 1.3, or release 1.2, alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
 | `make fill-timing` | Flat timing at slow and fast with each level's fill extracted as grounded metal |
-| `make pin-file-fails`, `make lef-compare-fails`, `make spef-compare-fails`, `make coupling-check-fails`, `make partition-density-fails` | See the project's checks fail on a bad input |
+| `make pin-file-fails`, `make lef-compare-fails`, `make spef-compare-fails`, `make coupling-check-fails`, `make partition-density-fails`, `make notch-density-fails` | See the project's checks fail on a bad input |
 | `make drc-extra` | The top's DRC with the kit's extra rules too, on release 1.3's filled layout, in a run of its own (see Closed and open) |
 | `make tapeout-pictures` | The README's layout pictures and the IR maps in `doc/images/`, from release 1.3's built layouts |
 | `make spare-reports` | The lists of spare cells in `runs/spares`, from release 1.2's layouts |
