@@ -615,3 +615,16 @@ run that settles it.
        that overlaps the notch, judged over its part inside the L.
      - Sign-off drc with density in the release run (record 23);
        ``make notch-density`` and ``make notch-density-fails``.
+   * - G9
+     - Sign-off takes a macro's layout as clean only from a signed-off run
+       of it. With the partition's runs ending on its TopMetal2 row (G5),
+       the top's LVS stops with an error on the partition, its levels check
+       fails, and its DRC looks inside the partition and inside the kit's
+       bank SRAMs, where 256 Metal1 pin shapes per SRAM lie 1 nm off the
+       5 nm grid in the kit's own layout (16,384 markers).
+     - Medium
+     - None in the block: the SRAM layout is the kit's, and the partition's
+       own DRC and LVS pass on the same stream but for TopMetal2.
+       ``signoff/pending`` lists the three items as 'tool:' rows that follow
+       the partition's.
+     - The top's sign-off in the release run (record 23).

@@ -116,21 +116,42 @@ the layouts are built from, and the top's sign-off was started again from
 
     signoff run signoff/lanier_fec_tapeout.toml -j 8 --release
 
-It passed 24 checks, among them frozen (7 of 7), slack (69 of 69),
-electrical (28 of 28), clocks (33 of 33), power (5 of 5) and macros (11 of
-11). Its timing reports give setup +0.974 ns at slow and hold +0.161 ns at
-fast in ``func`` and ``mbist``, as in record 22. Its LVS ended with an
-error after 3,580 s::
+It ended after 10,535 s with exit status 1::
+
+    PASS  routing      6 of 6 items passed, 10442 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL lanier_fec_tapeout (not signed off): 28 passed; failed: drc, lvs, levels, record; not applicable: rebuilt, faults
+
+Its figures: setup +0.974 ns at slow and hold +0.161 ns at fast (as in
+record 22), 192.81 mW over the sustained virus window, IR drop 0.169%
+(2.03 mV), coverage 99.2% of lines and 99.1% of branches, 86.7% of the
+``all`` mutants and 85.0% of the ``control`` ones caught, and the frozen
+figures of the ECO: 29 cells added, none moved, removed or resized.
+
+Its DRC failed the six notch windows of each density rule (open, as above)
+and one rule of the main deck::
+
+    fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1823.60, 4865.04) in lanier_fec ...
+
+Every one of those markers lies inside one of the 16 bank SRAMs under the
+partitions: each SRAM's layout, the kit's, draws 256 Metal1 pin shapes (in
+its ``RM_IHPSG13_1P_BLDRV`` cells) 1 nm off the 5 nm grid, and 16 x 256
+shapes x 4 corners give the 16,384 markers. The partition's own DRC leaves
+the kit's SRAMs as black boxes. At the top, sign-off looks inside the
+partition because it accepts a macro's layout as clean only from a
+signed-off run of it, and the partition's runs end on its TopMetal2 row; the
+same holds for its LVS, which stopped with an error after 3,580 s::
 
     ERROR lvs          11 of 12 items passed, 3580 s
         error inside/fec_channel: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-Sign-off takes a macro's layout as clean only from a signed-off run of that
-macro, and the partition's runs end on its open TopMetal2 row, so the top
-cannot pass LVS while that row stands; the partition's own LVS passed on the
-same stream (10 of 10). ``signoff/pending`` lists the item as a 'tool:' row
-that follows the partition's. DRC, density and IR were still running when
-this was written.
+and for its ``levels`` check. ``signoff/pending`` lists the three as 'tool:'
+rows that follow the partition's. The ``record`` check failed because
+``runs/signoff.csv`` has no row of ``lanier_fec_tapeout``; only a whole run
+with ``--record`` and without the release bars can write it, and none was
+run. The main deck passed every other rule on the filled top, and routing,
+IR and mutants passed.
 
 Not run
 -------

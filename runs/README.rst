@@ -328,12 +328,12 @@ are ideal. A record of each numbered run is in this folder.
      - 468,425
    * - 23
      - top
-     - release run 1.3: killed by the memory limit after 24 checks, with the extra-rules DRC beside it; run again alone at a29d360: 24 checks passed, LVS error on the partition inside, not ended when written
+     - release run 1.3: killed by the memory limit after 24 checks, with the extra-rules DRC beside it; run again alone at a29d360: SIGNOFF FAIL, 28 passed; drc (notch windows, off-grid kit SRAM pins), lvs and levels follow the open rows; record: no csv row
      - +0.974
      - 0
      - +0.161
      - 0
-     - not finished
+     - 7 rules (open rows)
      - n/a
 
 RTL freeze

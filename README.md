@@ -23,11 +23,10 @@ clean clone of commit 55dff67) rebuilt releases 1.1 and 1.2 and built 1.3 in 22 
 every one of the project's own checks passed on it. The partition's sign-off failed the release
 bars only on its open TopMetal2 density row. The top's sign-off was killed by the memory limit
 after 24 checks, because the extra-rules DRC had been started beside it; run again alone in the
-same clone at commit a29d360, its sign-off passed 24 checks, timing, the frozen check and the
-macros among them, but its LVS stopped with an error on the partition inside it: sign-off takes
-a macro's layout as clean only from a signed-off run of that macro, and the partition's runs end
-on its open TopMetal2 row. Its DRC, density and IR were still running when this was written. The
-top's extra-rules DRC has not run to its end on 1.3.
+same clone at commit a29d360, its sign-off ended SIGNOFF FAIL after 10,535 s with 28 checks
+passed. Every failed item follows the partition's open TopMetal2 row or the notch, as listed
+below, except one of the project's own: `runs/signoff.csv` has no row of the top's release 1.3
+configuration. The top's extra-rules DRC has not run to its end on 1.3.
 
 Release 1.3 is an ECO on release 1.2's layouts, which `make` rebuilds first, as it rebuilds
 release 1.1 (commit 6fdf4df) from the frozen tree in `rtl/`, `flow/` and `constraints/`;
@@ -73,22 +72,22 @@ built the same layouts. Those marked *SRAM* rest on the kit's SRAM Liberty views
 | SRAM inputs flagged against switching neighbours | none | | none (30 in 1.2) | own coupling check, fresh session |
 | ECO: cells of 1.2 moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen, goals |
 | ECO: cells added, nets rerouted | | 0, 0 | 29, 78 (record 21, before the decap cells) | sign-off frozen |
-| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass over the L (Activ 39.73%, kit's deck run on the release stream); six windows per rule over the notch fail (open) | sign-off drc with density |
+| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass over the L (Activ 39.73%); six windows per rule that overlap the notch fail (open) | sign-off drc with density |
 | Density windows that overlap the notch, over their part inside the L | 25 to 65% (Activ), 25 to 75% (metals) | | 31.51 to 62.42% (84 window layers) | own `make notch-density` |
 | TopMetal2 over each placed partition | 25 to 70% | | 66.5 to 67.3% | own `make partition-density` |
-| DRC main rules, LVS, antenna, with fill | clean | pass | antenna pass; LVS error on the partition inside (not signed off); DRC not finished | sign-off drc, lvs, antenna |
+| DRC main rules, LVS, antenna, with fill | clean | pass | main rules: only metal1_pin_Offgrid, inside the kit's bank SRAMs (open); LVS error on the partition inside (open); antenna pass | sign-off drc, lvs, antenna |
 | Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.44 ns | sign-off clocks (partition), own flat timing (top) |
 | Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.61 ns | sign-off clocks (partition), own flat timing (top) |
 | Setup and hold, flat over both levels | >= 0 | | +0.973 ns / +0.061 ns | own flat timing, worst mode and corner |
 | Setup and hold, flat, fill as grounded metal | >= 0 | | +0.957 ns / +0.079 ns | own `make fill-timing` |
 | Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.368% / 0.358% worst | own flat IR run (VDD / VSS) |
 | IR hot spots on the flat map | none | | 0 on VDD, 0 on VSS | own hot-spot listing |
-| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | not reported | sign-off ir |
-| Power over the sustained virus window | | 31.8 mW | not reported with four partitions | sign-off power |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.169% | sign-off ir |
+| Power over the sustained virus window | | 31.8 mW | 192.8 mW, each partition at its own run's 31.83 mW | sign-off power |
 | Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
-| Coverage, lines and branches | >= 90% | 99.0% / 99.3% | pass, figures not reported | sign-off coverage |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | not finished | sign-off mutants |
+| Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 17 | sign-off mutants |
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
 The IR maps of both rails, `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`, are release
@@ -105,7 +104,7 @@ frozen checks, the spare cells, the frozen top pins, parasitics that equal sign-
 net, the 30 SRAM inputs flagged against switching neighbours, density fill of both levels, the
 hand-off views with their manifest, the IR hot spots (none on the flat map of either rail), the
 memory BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, and
-every sign-off check of both levels but those of the open rows below.
+every sign-off check of both levels but those of the open rows below and the top's `record` check.
 
 Open, with `signoff/pending`:
 
@@ -128,30 +127,34 @@ Open, with `signoff/pending`:
   density and every window inside the L passes the kit's deck (Activ 39.73%, record 23). Record
   22 had listed these rows as the tool's while the top's stream still lacked its prBoundary,
   which let the deck judge the whole bounding box; that part was the project's own.
-- The top's LVS stops with an error on the partition inside it (`lvs:inside/fec_channel`):
-  sign-off takes a macro's layout as clean only from a signed-off run of it, and the partition's
-  runs end on its TopMetal2 row above. The partition's own LVS passes on the same stream (10 of
-  10, record 23). A 'tool:' row lists it, as it follows from the partition's row. The top's
-  sign-off of record 23 had not ended when this was written; its DRC, density and IR were still
-  running.
+- The top's LVS stops with an error on the partition inside it (`lvs:inside/fec_channel`), and its
+  DRC flags `metal1_pin_Offgrid` (`drc:rule/metal1_pin_Offgrid`), its levels check the
+  partition's FAIL (`levels:fec_channel`). Sign-off takes a macro's layout as clean only from a
+  signed-off run of it, and the partition's runs end on its TopMetal2 row above. So the top's
+  LVS cannot judge the partition, and its DRC checks inside the partition and inside the kit's
+  bank SRAMs, which the partition's own DRC leaves as the kit's black boxes: every one of the
+  16,384 markers lies on one of 256 Metal1 pin shapes per bank SRAM that the kit's SRAM layout
+  draws 1 nm off the 5 nm grid. The partition's own LVS and DRC pass on the same stream but for
+  TopMetal2. 'tool:' rows list all three, as they follow from the partition's row.
+- The top's sign-off check `record` fails: `runs/signoff.csv` has no row of `lanier_fec_tapeout`,
+  which only a whole run of the top with `--record` and without the release bars can write
+  (about three hours alone on the machine). The top's whole runs of this release were release
+  runs. This item is the project's own and has no row.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's filled layout. Its parts hold up to 8.5 GB each and it takes hours at this size. Started
   beside the top's sign-off in the release run of record 23 it filled the machine's memory, and
   the kernel killed the sign-off (which was then run again alone); a second start was stopped by
   a memory guard after ten minutes. The top's sign-off runs the kit's main and density rules;
   the extra rules last passed on release 1.1's layout (record 16).
-- The top has no rows of release 1.3 in `runs/signoff.csv`: the record can be written only by a
-  whole run of its own without the release bars, and the top's whole runs of this release were
-  release runs.
 
 Known limits that no check covers:
 
-- Survivors within the bars. The partition's bench leaves 4 of 30 mutants in the `all` draw
-  and 2 of 20 in `control`, the top's bench 4 of 30 and 4 of 20. The partition's four `all`
-  survivors changed no output at its ports in any of the twelve runs, compared cycle by cycle
-  in a scratch build: a bank read register without reset that every reader takes three cycles
-  after its own read, two mutants that make bank 3 read while idle, and bank 3's clock gate
-  with its test pin inverted. Its two `control` survivors sit in conditions that no input
+- Survivors within the bars. The partition's bench leaves 4 of 30 mutants in the `all` draw and 2
+  of 20 in `control`, the top's bench 4 of 30 and 3 of 20 (record 23). The partition's four
+  `all` survivors changed no output at its ports in any of the twelve runs, compared cycle by
+  cycle in a scratch build: a bank read register without reset that every reader takes three
+  cycles after its own read, two mutants that make bank 3 read while idle, and bank 3's clock
+  gate with its test pin inverted. Its two `control` survivors sit in conditions that no input
   reaches, by reading of the RTL (record 11).
 - The patch generator of release 1.2 finds the changed registers and the nets that it reuses
   by random simulation; only sign-off's equivalence check proves the result (Design review,
