@@ -163,7 +163,24 @@ diff --git a/tb/README.rst b/tb/README.rst
  * the three counters of every channel against the packets received, at the
    end of most runs;
  * that a source packet which starts on ``eg_*`` before its last mapper beat
-@@ -201,7 +208,17 @@
+@@ -178,8 +185,14 @@
+        configuration transfer and of a read that waits for the core (a
+        counter, ``BIST_FAIL`` or ``STATUS``), ``presetn`` in each cycle of a
+        configuration transfer and of a counter read, and ``core_rst_n`` and
+-       ``trst_n`` at each step of a BIST request from the TAP. The mappers
+-       and the MAC abandon their packet when ``core_rst_n`` is asserted.
++       ``trst_n`` at each step of a BIST request from the TAP. Two
++       ``CH_CFG`` writes also go back to back while ``core_rst_n`` catches
++       the first one's transfer, at twelve points 2 to 46 ns after it, with
++       a packet waiting. That packet must come out with the payload type of
++       one of the two words, and the repair of its group must carry the
++       flow ID of the same word, since a register reaches the core whole.
++       The mappers and the MAC abandon their packet when ``core_rst_n`` is
++       asserted.
+    * - ``apb``
+      - Reset values, every read-write register with each byte strobe, wait
+        states, ``pslverr`` for unmapped and unaligned addresses (a write
+@@ -201,7 +214,17 @@
         waits until they have left), one pass through APB with starts from
         both ports dropped while it is busy and ``CTRL`` written during the
         run (the channels stay disabled until it ends), traffic after each
@@ -183,7 +200,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  The ``resets`` run starts from random flop and memory contents
  (``+verilator+rand+reset+2``). In the sign-off command's Verilator build of
 diff --git a/tb/lanier_fec_tb.sv b/tb/lanier_fec_tb.sv
-index 1fad7ac..d25b0f3 100644
+index 1fad7ac..da68ac9 100644
 --- a/tb/lanier_fec_tb.sv	2026-12-26 03:02:12.194350657 +0000
 +++ b/tb/lanier_fec_tb.sv	2026-12-26 03:02:12.196259736 +0000
 @@ -20,8 +20,8 @@
@@ -313,7 +330,79 @@ index 1fad7ac..d25b0f3 100644
    // Configuration
  
    task automatic wait_cycles(int count);
-@@ -2256,7 +2330,7 @@
+@@ -1920,6 +1994,71 @@
+       wait_quiet(0, 3000);
+     end
+ 
++    // Write CH_CFG twice back to back, and let a core reset catch the first write's transfer before the
++    // core takes it. The first packet after the reset must carry one of the two words whole.
++    note("resets: CH_CFG written twice as a core reset begins");
++    for (int step = 0; step < 12; step++) begin
++      logic [31:0] first_word;
++      logic [31:0] second_word;
++      logic [31:0] unused;
++      bit refused;
++      mapper_packet packet;
++      longint waited;
++      string second_fate;
++      string word_used;
++
++      first_word = make_cfg(2, 15, 8'h10 + 2 * step, 40 + step, model[0].repair_pt);
++      second_word = make_cfg(2, 15, 8'h11 + 2 * step, 64 + step, model[0].repair_pt);
++
++      // Reset the core 2 to 46 ns after the pclk edge that follows the first write
++      fork
++        begin
++          apb_write(channel_register(0, CH_CFG), first_word);
++          apb_access(1, channel_register(0, CH_CFG), second_word, 4'hf, unused, refused);
++        end
++        begin
++          @(posedge pclk iff (apb_psel && apb_penable && apb_pwrite && apb_pwdata == first_word));
++          @(posedge pclk);
++          #(2.0 + 4.0 * step) core_rst_n = 1'b0;
++          core_reset_models();
++        end
++      join
++      cfg_word[0] = refused ? first_word : second_word;
++      take_cfg(0, first_word);
++
++      // Release the reset with a packet waiting
++      packet = sized_packet(sequence_random.range(1, 40));
++      queue_packet(0, packet);
++      #(CORE_RESET_NS);
++      @(posedge core_clk);
++      #1.1 core_rst_n = 1'b1;
++      config_write_pclk = pclk_count + 16;
++
++      // Accept either payload type on it, then take the group's flow ID from the one it shows
++      waited = cycle;
++      while (packet.made == null && cycle - waited < 200) @(posedge core_clk);
++      if (packet.made == null) begin
++        fail($sformatf("the packet waiting at the core reset was not taken (step %0d)", step));
++        continue;
++      end
++      if (!refused) packet.made.second_source_pt = int'(second_word[22:16]);
++      while (received_source[0] == 0 && cycle - waited < 2000) @(posedge core_clk);
++      second_fate = refused ? "refused" : "taken";
++      word_used = "first";
++      if (packet.made.received_pt == int'(second_word[22:16])) begin
++        word_used = "second";
++        model[0].regroup_flow(int'(second_word[15:8]));
++      end
++      note($sformatf("resets: core reset %0.1f ns after the first write, second write %s, first packet with the %s word",
++                     2.0 + 4.0 * step, second_fate, word_used));
++
++      // Send the group's second packet, whose repair symbol holds the flow ID
++      wait_transfer();
++      take_cfg(0, cfg_word[0]);
++      queue_packet(0, sized_packet(sequence_random.range(1, 40)));
++      wait_quiet(0, 3000);
++    end
++
+     // An APB reset in each cycle of a configuration transfer
+     note("resets: presetn in each cycle of a configuration transfer");
+     for (int delay = 0; delay < 14; delay++) begin
+@@ -2256,7 +2395,7 @@
      // Scan capture: test_mode at 1 with scan_en at 0 leaves the registers and the configuration path working
      note("apb: registers and configuration transfer with test_mode at 1");
      enable(4'h0);
@@ -322,7 +411,7 @@ index 1fad7ac..d25b0f3 100644
      wait_cycles(8);
      apb_write(channel_register(2, CH_TS_STEP), 32'h0000_55AA);
      wait_transfer();
-@@ -2268,7 +2342,7 @@
+@@ -2268,7 +2407,7 @@
  
      // Leave scan_out unchecked. It is 0 only in the RTL, and once the chains are stitched it
      // carries the last flop of each chain, which holds functional data while scan_en is 0.
@@ -331,7 +420,7 @@ index 1fad7ac..d25b0f3 100644
      wait_cycles(8);
      pulse_core_reset();
      wait_core_back();
-@@ -2288,6 +2362,40 @@
+@@ -2288,6 +2427,40 @@
      wait_all_quiet(40000);
    endtask
  
@@ -372,7 +461,7 @@ index 1fad7ac..d25b0f3 100644
    task automatic run_mbist();
      logic [63:0] captured;
      logic [22:0] bist_status;
-@@ -2446,6 +2554,101 @@
+@@ -2446,6 +2619,101 @@
      apb_expect(REG_STATUS, 32'h0, 32'h1f);
      some_traffic(2);
      check_counters();
@@ -474,7 +563,7 @@ index 1fad7ac..d25b0f3 100644
    endtask
  
    // Sequence
-@@ -2483,6 +2686,7 @@
+@@ -2483,6 +2751,7 @@
      if (egress_beats == 0 && test_name != "apb" && test_name != "mbist") fail("no egress beat was seen");
      note($sformatf("egress starts: %0d source packets appeared before their ADU was in, %0d of them while another channel was busy",
                     early_starts, early_busy));
@@ -482,6 +571,48 @@ index 1fad7ac..d25b0f3 100644
      finish_run();
    end
  
+diff --git a/tb/lanier_fec_tb_pkg.sv b/tb/lanier_fec_tb_pkg.sv
+index f5efb55..7f08852 100644
+--- a/tb/lanier_fec_tb_pkg.sv
++++ b/tb/lanier_fec_tb_pkg.sv
+@@ -180,6 +180,8 @@
+     bit timed;
+     int repair_pt [$];
+     int unsigned repair_ssrc [$];
++    int second_source_pt = -1;
++    int received_pt = -1;
+ 
+     // Repair header fields are taken when the repair leaves, so a change in flight allows either value
+     function void allow_repair_fields(int pt, int unsigned ssrc);
+@@ -193,9 +195,13 @@
+       int size = data.size();
+       if (received.size() != size || received_error != error) return 0;
+       for (int i = 0; i < size; i++) begin
+-        if (received[i] != data[i] && !(repair && (i == 1 || (i >= 8 && i < 12)))) return 0;
++        if (received[i] != data[i] && !(repair && (i == 1 || (i >= 8 && i < 12)))
++            && !(!repair && i == 1 && second_source_pt >= 0 && received[i] == byte'(second_source_pt))) return 0;
++      end
++      if (!repair) begin
++        received_pt = received[1];
++        return 1;
+       end
+-      if (!repair) return 1;
+       foreach (repair_pt[i]) begin
+         if (received[1] == byte'(repair_pt[i])
+             && {received[8], received[9], received[10], received[11]} == repair_ssrc[i]) return 1;
+@@ -276,6 +282,12 @@
+       foreach (queue[i]) queue[i].allow_repair_fields(repair_pt, repair_ssrc);
+     endfunction
+ 
++    // Give the group in progress another flow ID, once the core is seen to have used it
++    function void regroup_flow(int group_flow_id);
++      group_flow = group_flow_id;
++      for (int i = 1; i <= group_count; i++) slot_flow[int'((esi - i) % SLOTS)] = group_flow_id;
++    endfunction
++
+     function int clamped_ratio();
+       if (ratio < 2) return 2;
+       if (ratio > 10) return 10;
 diff --git a/tb/unit/README.rst b/tb/unit/README.rst
 index 9081d2f..2243659 100644
 --- a/tb/unit/README.rst
