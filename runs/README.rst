@@ -354,4 +354,8 @@ its whole run after hot-spot steps 1 and 2 (record 13), which the release run
 of 1.0 (record 15) met within 2%. The rows of the ECO's configurations
 (``fec_channel_eco``, ``lanier_fec_eco``) were written by their whole runs of
 record 18, and the partition's rows of release 1.3 (``fec_channel_tapeout``)
-by its whole run of record 21. The top has no rows of release 1.3 yet: the record can be written only by a whole run of its own, and the top's whole runs of this release were the release runs.
+by its whole run of record 21. The top's rows of release 1.3
+(``lanier_fec_tapeout``) were written by a run of the eight checks that make
+its recorded figures (``--only bench,size,placement,routing,power,slack,
+constrained,exceptions --record``) on release 1.3's layout (record 24). Its
+figures equal those of the release run of record 23.

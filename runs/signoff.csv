@@ -84,3 +84,20 @@ lanier_fec_eco,setup_slack_ns,0.973737
 lanier_fec_eco,synth_cells,31774
 lanier_fec_eco,timed_endpoints,67836
 lanier_fec_eco,wire_length_um,6.03343e+06
+lanier_fec_tapeout,bench_channel_mbps,1500
+lanier_fec_tapeout,bench_first_word_cycles,8
+lanier_fec_tapeout,bench_sustained_end_ns,957525
+lanier_fec_tapeout,bench_sustained_start_ns,106525
+lanier_fec_tapeout,cell_area_um2,893904
+lanier_fec_tapeout,core_area_um2,1.9081e+07
+lanier_fec_tapeout,die_area_um2,1.98913e+07
+lanier_fec_tapeout,excepted_endpoints,19200
+lanier_fec_tapeout,exceptions,18
+lanier_fec_tapeout,hold_slack_ns,0.160638
+lanier_fec_tapeout,max_delays_ns,178.51
+lanier_fec_tapeout,period_ns,8.51
+lanier_fec_tapeout,power_mw,192.813
+lanier_fec_tapeout,setup_slack_ns,0.974021
+lanier_fec_tapeout,synth_cells,31774
+lanier_fec_tapeout,timed_endpoints,67836
+lanier_fec_tapeout,wire_length_um,6.03479e+06

@@ -136,10 +136,11 @@ Open, with `signoff/pending`:
   16,384 markers lies on one of 256 Metal1 pin shapes per bank SRAM that the kit's SRAM layout
   draws 1 nm off the 5 nm grid. The partition's own LVS and DRC pass on the same stream but for
   TopMetal2. 'tool:' rows list all three, as they follow from the partition's row.
-- The top's sign-off check `record` fails: `runs/signoff.csv` has no row of `lanier_fec_tapeout`,
-  which only a whole run of the top with `--record` and without the release bars can write
-  (about three hours alone on the machine). The top's whole runs of this release were release
-  runs. This item is the project's own and has no row.
+- The top's sign-off check `record` failed in the release runs of records 22 and 23, since
+  `runs/signoff.csv` had no row of `lanier_fec_tapeout`. A run of the eight checks that make the
+  top's recorded figures, with `--record`, wrote them on release 1.3's layout (record 24, 2 h 25 min
+  beside `make drc-extra`), and they equal record 23's. No whole run of the top has judged them
+  since, so the item stays open until the next release run.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's filled layout. Its parts hold up to 8.5 GB each and it takes hours at this size. Started
   beside the top's sign-off in the release run of record 23 it filled the machine's memory, and
