@@ -335,6 +335,15 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 7 rules (open rows)
      - n/a
+   * - 24
+     - top
+     - figures recorded by eight checks with --record (all passed); bench with the CH_CFG reset steps (c56b98a): mutants 26 of 30 and 18 of 20
+     - +0.974
+     - 0
+     - +0.161
+     - 0
+     - not run
+     - n/a
 
 RTL freeze
 ==========

@@ -34,7 +34,7 @@ release 1.2's RTL and test changes are the patches in `eco/` (Lanier-FEC plan, R
 as an ECO, and Release 1.3 as a tape-out ECO). Release 1.2 is commit 7738663 and release 1.0
 commit 96e839c; records 16, 19 and 22 say how to rebuild them.
 
-Changes since 1.2 (records 20 to 23):
+Changes since 1.2 (records 20 to 24):
 
 - Parasitics that agree with sign-off's. The flow's extraction read a quarter to a third of
   sign-off's Elmore delay at the median, because the platform's RC script left the via
@@ -51,6 +51,8 @@ Changes since 1.2 (records 20 to 23):
   to its end (see Closed and open).
 - Fill cells of four and eight sites are decap cells at both levels (the top's since commit
   27b11ea).
+- The top's bench resets the core while a `CH_CFG` write is in its transfer and checks that the
+  register reaches the core whole (commit c56b98a, record 24).
 - The top's stream carries its L as the prBoundary (commit 78f3c62), so the kit's density deck
   measures the top over the L and not over its bounding box; `make notch-density` judges the
   kit's windows that overlap the notch over their part inside the L.
@@ -87,7 +89,7 @@ built the same layouts. Those marked *SRAM* rest on the kit's SRAM Liberty views
 | Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
 | Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 17 | sign-off mutants |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 17; 26, 18 with the bench of c56b98a (record 24) | sign-off mutants |
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
 The IR maps of both rails, `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`, are release
@@ -151,12 +153,21 @@ Open, with `signoff/pending`:
 Known limits that no check covers:
 
 - Survivors within the bars. The partition's bench leaves 4 of 30 mutants in the `all` draw and 2
-  of 20 in `control`, the top's bench 4 of 30 and 3 of 20 (record 23). The partition's four
-  `all` survivors changed no output at its ports in any of the twelve runs, compared cycle by
-  cycle in a scratch build: a bank read register without reset that every reader takes three
-  cycles after its own read, two mutants that make bank 3 read while idle, and bank 3's clock
-  gate with its test pin inverted. Its two `control` survivors sit in conditions that no input
-  reaches, by reading of the RTL (record 11).
+  of 20 in `control` (record 23). Its four `all` survivors changed no output at its ports in any
+  of the twelve runs, compared cycle by cycle in a scratch build: a bank read register without
+  reset that every reader takes three cycles after its own read, two mutants that make bank 3
+  read while idle, and bank 3's clock gate with its test pin inverted. Its two `control`
+  survivors sit in conditions that no input reaches, by reading of the RTL (record 11).
+- The top's bench left 4 of 30 and 3 of 20 (record 23). Since commit c56b98a its `resets` run
+  catches the `control` survivor in the configuration transfer, and it leaves 4 and 2 (record 24).
+  Five of those six changed no output at the top's ports in any of the eleven runs, compared
+  change by change in a scratch build. Four drop March operations or hide a failure flag, which
+  only a failing SRAM can raise, and the bench's SRAM models never fail. One switches a FIFO
+  slice's BIST enable a cycle early, inside the quiet window of its collar. The sixth ends a memory
+  BIST run 48 cycles early, between pass and done; the ingress `tready` rises 408 ns sooner in
+  the `mbist` run, and nothing else moves. The interface bounds the run's length only from above,
+  and the gap that the mutant removes guards the status's crossing to `tck`, which a simulation
+  without delays cannot show, so no bench check is written for it.
 - The patch generator of release 1.2 finds the changed registers and the nets that it reuses
   by random simulation; only sign-off's equivalence check proves the result (Design review,
   Findings of release 1.2, F5).
