@@ -628,3 +628,13 @@ run that settles it.
        ``signoff/pending`` lists the three items as 'tool:' rows that follow
        the partition's.
      - The top's sign-off in the release run (record 23).
+   * - G10
+     - The top's bench never reset the core while a ``CH_CFG`` write was
+       in its transfer, so a transfer that lets the flow ID follow the
+       register while it waits survived the mutation check (control draw).
+     - Low
+     - The ``resets`` run writes ``CH_CFG`` twice as a core reset begins,
+       at twelve points, and checks that the packet after the reset and
+       its group's repair carry one word whole. No RTL change.
+     - Sign-off mutants, control 18 of 20, and the mutant by hand in a
+       scratch copy, which fails at all twelve points (record 24).
