@@ -141,8 +141,13 @@ The top's bench, coverage and mutation checks then ran on the new bench::
 The remaining survivors are 13, 17, 24 and 29 (all) and 108 and 109
 (control), as in the table above.
 
+The gate simulation then ran the new bench on both of the top's netlists
+(``--only gatesim -j 4``)::
+
+    PASS  gatesim      22 of 22 items passed, 606 s
+
 Not run
 -------
 
-The gate simulation, equivalence and other checks of the top were not run
-again on the new bench; the bench's figures and the layouts are unchanged.
+The top's other sign-off checks were not run again on the new bench; the
+bench's figures and the layouts are unchanged.
