@@ -825,7 +825,8 @@ signoff: all
 
 # The top's DRC with the kit's extra rules too, on the layout as built. The release bars leave
 # them out at this size, so this is a run of its own, from a copy of the top's configuration
-# with extra_rules set; it takes about an hour on 8 cores and 10 GB or more.
+# with extra_rules set. On the filled top each part runs flat on one core for hours and holds
+# up to 37 GB, so run it alone on the machine.
 DRC_EXTRA := $(BUILD)/signoff/drc-extra
 
 drc-extra: tapeout

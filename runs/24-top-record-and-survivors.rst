@@ -146,8 +146,55 @@ The gate simulation then ran the new bench on both of the top's netlists
 
     PASS  gatesim      22 of 22 items passed, 606 s
 
+DRC with the extra rules
+------------------------
+
+``make drc-extra`` was started twice on the same layout with 6 cores. The
+first start, at 20:20 beside the record run and a scratch build of the
+bench, filled the machine's 47 GB of memory and 47 GB of swap, and at 21:10
+the kernel killed the part ``extra0`` (8.3 GB resident); that run was
+stopped at 22:40, since a part lost is a check that cannot pass. The second
+start, at 22:57, had the machine to itself but for the bench and gate
+simulation runs above, and 24 GB more swap from 00:09. The table gives each
+part's resident and swapped memory in GB from a two-minute sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - density
+     - extra0
+     - extra1
+     - extra2
+     - extra4
+   * - 23:59
+     - 12.5
+     - 25.4
+     - 7.9
+     - 17.8
+     - 13.8
+   * - 00:33
+     - 5.2
+     - 34.3
+     - 7.8
+     - 12.1
+     - 18.8
+   * - 00:59
+     - ended 00:56
+     - 37.4
+     - 7.5
+     - 12.1
+     - 23.5
+
+Each part runs the kit's deck flat on one core. After two hours only the
+density part had ended, and ``extra3`` and ``extra5`` had not started, so
+the run could not end within this session; it was still running when this
+record was written. On release 1.1, without fill, the same rules passed
+within a 2,079 s whole sign-off (record 16).
+
 Not run
 -------
 
 The top's other sign-off checks were not run again on the new bench; the
-bench's figures and the layouts are unchanged.
+bench's figures and the layouts are unchanged. The top's DRC with the extra
+rules did not end (above).

@@ -144,11 +144,13 @@ Open, with `signoff/pending`:
   beside `make drc-extra`), and they equal record 23's. No whole run of the top has judged them
   since, so the item stays open until the next release run.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
-  1.3's filled layout. Its parts hold up to 8.5 GB each and it takes hours at this size. Started
-  beside the top's sign-off in the release run of record 23 it filled the machine's memory, and
-  the kernel killed the sign-off (which was then run again alone); a second start was stopped by
-  a memory guard after ten minutes. The top's sign-off runs the kit's main and density rules;
-  the extra rules last passed on release 1.1's layout (record 16).
+  1.3's filled layout. With the fill in, each of its parts runs flat on one core for hours and
+  holds up to 37 GB. Started beside the top's sign-off in the release run of record 23 it filled
+  the machine's memory, and the kernel killed the sign-off (which was then run again alone).
+  In record 24 a start beside the record run lost a part to the kernel's memory limit, and a
+  start alone on 6 cores had ended only its density part after two hours, with four parts
+  running and two waiting. The top's sign-off runs the kit's main and density rules; the extra
+  rules last passed on release 1.1's layout, before the fill (record 16).
 
 Known limits that no check covers:
 
