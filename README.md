@@ -25,8 +25,10 @@ bars only on its open TopMetal2 density row. The top's sign-off was killed by th
 after 24 checks, because the extra-rules DRC had been started beside it; run again alone in the
 same clone at commit a29d360, its sign-off ended SIGNOFF FAIL after 10,535 s with 28 checks
 passed. Every failed item follows the partition's open TopMetal2 row or the notch, as listed
-below, except one of the project's own: `runs/signoff.csv` has no row of the top's release 1.3
-configuration. The top's extra-rules DRC has not run to its end on 1.3.
+below, except one of the project's own: `runs/signoff.csv` had no row of the top's release 1.3
+configuration. Record 24 (commits c56b98a to 5f07679, on the same layouts) wrote those rows
+with `--record` and added a bench check that catches one more mutant; no whole run of the top
+has followed. The top's extra-rules DRC has not run to its end on 1.3.
 
 Release 1.3 is an ECO on release 1.2's layouts, which `make` rebuilds first, as it rebuilds
 release 1.1 (commit 6fdf4df) from the frozen tree in `rtl/`, `flow/` and `constraints/`;
