@@ -94,15 +94,28 @@ $(P)/6_final.def $(P)/6_unfilled.gds &: $(P_START)/6_final.def $(call src,flow/t
 	$(call layout,flow/tapeout.tcl,$(PARTITION),$(P),$(P_START)/6_final.v,$(PARTITION_SDC),$(P)/8_tapeout.log)
 	@grep -E "^tapeout:" $(P)/8_tapeout.log
 
-# The top routes its TopMetal2 straps over the partition, so the partition leaves that layer
-$(P)/6_final.gds: $(P)/6_unfilled.gds $(P)/6_final.def $(call src,flow/fill.py)
-	$(call fill,$(P),-rd keep_clear=TopMetal2)
+# The top draws its TopMetal2 straps over the partition at one offset from the partition's origin
+# in every placement, so the partition fills that layer between them
+$(P)/6_final.gds: $(P)/6_unfilled.gds $(P)/6_final.def $(STAMPS)/top_straps $(call src,flow/fill.py)
+	$(call fill,$(P),-rd parent_straps=$(TOP_STRAPS))
 else
 $(P)/6_final.def $(P)/6_final.gds &: $(P_START)/6_final.def $(call src,flow/eco.tcl flow/spares.tcl flow/gds_merge.py flow/$(PARTITION)/config.tcl)
 	export FLOW_START=$(abspath $(P_START)); \
 	$(call layout,flow/eco.tcl,$(PARTITION),$(P),$(P_START)/synth/synth.v,$(PARTITION_SDC),$(P)/7_eco.log)
 	@grep -E "^eco:" $(P)/7_eco.log
 endif
+
+# The top's TopMetal2 straps over the partitions from release 1.3 on, as LAYER:WIDTH:STEP:OFFSET
+# in um: straps of 10 um, VDD and VSS in turn every 26.14 um, the first centered 11.14 um above
+# each partition's origin. The partitions stand 1254.72 um apart, 48 steps, so that the straps
+# keep one offset over all four, and 3.07 um of spacing leaves a band of 10 um for fill.
+TOP_STRAPS := TopMetal2:10.0:26.14:11.14
+
+# A stamp that changes with the pattern, so that both levels' stages follow it
+$(STAMPS)/top_straps: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_STRAPS)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # Parasitics of each corner, one extraction each, read by the views, the flat timing and the hand-off
 CORNERS := slow typical fast
@@ -195,10 +208,12 @@ $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call 
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
 else ifeq ($(STAGE),tapeout)
 # The repair of the SRAM inputs that switching neighbours could slow past their limit, on the
-# start's routed database, with the filled partition's stream
-$(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(P)/6_final.gds $(PARTITION_LIB) \
-	$(call src,flow/tapeout.tcl flow/coupling.tcl flow/coupling_check.tcl flow/gds_merge.py tools/hooks/coupling.tcl)
-	export FLOW_START=$(abspath $(T_START)) FLOW_TAPEOUT_REPAIR=$(abspath flow/coupling.tcl) FLOW_TAPEOUT_DECAP=1; \
+# start's routed database, with the filled partition's stream, and the TopMetal2 straps re-laid
+# at one offset over the partitions
+$(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(P)/6_final.gds $(PARTITION_LIB) $(STAMPS)/top_straps \
+	$(call src,flow/tapeout.tcl flow/top_straps.tcl flow/coupling.tcl flow/coupling_check.tcl flow/gds_merge.py tools/hooks/coupling.tcl)
+	export FLOW_START=$(abspath $(T_START)) FLOW_TAPEOUT_REPAIR=$(abspath flow/coupling.tcl) FLOW_TAPEOUT_DECAP=1 \
+	  FLOW_TAPEOUT_STRAPS=$(TOP_STRAPS); \
 	$(call layout,flow/tapeout.tcl,$(TOP),$(T),$(T_START)/6_final.v,$(TOP_SDC),$(T)/8_tapeout.log)
 	@grep -E "^(tapeout|coupling):" $(T)/8_tapeout.log
 	$(call coupling_check,$(T),$(T)/coupling_check)

@@ -25,7 +25,7 @@ def stop(text):
 # Check inputs
 settings = globals()
 passed = {key: settings[key] for key in ("gds", "partition", "partition_gds", "macros", "margin", "top_margin",
-                                          "keep_clear") if isinstance(settings.get(key), str)}
+                                          "keep_clear", "parent_straps") if isinstance(settings.get(key), str)}
 gds = settings.get("gds")
 out = settings.get("out")
 if not gds or not out:
@@ -41,6 +41,10 @@ tile = float(settings.get("tile", "0"))
 jobs = int(settings.get("jobs", "4"))
 kit_metal = settings.get("kit_metal", "0") == "1"
 keep_clear = settings.get("keep_clear", "").split()
+# Horizontal straps that the parent draws over this block on one top metal, as
+# LAYER:WIDTH:STEP:OFFSET in um: a strap of WIDTH centered OFFSET above the block's origin,
+# and one every STEP above and below it, across the whole block
+parent_straps = settings.get("parent_straps", "")
 work = pathlib.Path(settings.get("work", str(pathlib.Path(out).with_suffix("")) + "_work"))
 
 kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
@@ -144,6 +148,37 @@ for name in keep_clear:
     keep_out[name].insert(die)
     say(f"no fill on {name}, which the parent routes over this block")
 
+# Leave the parent's straps, with the kit's fill-to-metal spacing round them
+TOP_METAL_FILL = {"TopMetal1": 3.0, "TopMetal2": 3.0}
+TOP_METAL_SPACING = 3.05
+straps = {}
+if parent_straps:
+    fields = parent_straps.split(":")
+    if len(fields) != 4 or fields[0] not in TOP_METAL_FILL:
+        stop(f"parent_straps {parent_straps} is not TopMetal1 or TopMetal2 with WIDTH:STEP:OFFSET")
+    name = fields[0]
+    try:
+        width, pitch, offset = (float(field) for field in fields[1:])
+    except ValueError:
+        stop(f"parent_straps {parent_straps} holds a figure that is not a number")
+    if width <= 0 or pitch <= width:
+        stop(f"parent_straps {parent_straps}: the straps must have a width below their step")
+    region = pya.Region()
+    first = int((die.bottom * layout.dbu - offset - width) // pitch)
+    last = int((die.top * layout.dbu - offset + width) // pitch) + 1
+    for number in range(first, last + 1):
+        center = offset + number * pitch
+        low = int(round((center - width / 2) / layout.dbu))
+        high = int(round((center + width / 2) / layout.dbu))
+        if high > die.bottom and low < die.top:
+            region.insert(pya.Box(die.left, low, die.right, high))
+    if name in keep_clear:
+        stop(f"{name} is both kept clear and given parent straps")
+    straps[name] = region
+    keep_out[name] += region.sized(int(round(TOP_METAL_SPACING / layout.dbu)))
+    say(f"{name}: {region.count()} parent straps of {width} um every {pitch} um kept "
+        f"{TOP_METAL_SPACING} um clear, {region.area() * layout.dbu ** 2 / die.area() / layout.dbu ** 2:.1%} of the die")
+
 # Mark the keep-outs for the kit
 for name, region in keep_out.items():
     layer = layout.layer(fill_layers[name], 23)
@@ -187,6 +222,34 @@ def fill_squares(room, number, sizes, spacing):
                            pya.Box(-half, -half, right + half, top_edge + half))
         if holder.child_instances() > before:
             room -= pya.Region(holder.begin_shapes_rec(layer)).sized(half)
+    shapes = pya.Region(holder.begin_shapes_rec(layer))
+    count = shapes.count()
+    top.shapes(layer).insert(shapes)
+    layout.delete_cell_rec(holder.cell_index())
+    return count
+
+
+def fill_bands(room, number, sizes, spacing):
+    """Fill each piece of room with the raster of footprints started at the piece's lower left
+    corner, so that a band just as tall as a footprint takes a row of shapes. The pieces are
+    the bands between a parent's straps, whole, since tiles would cut a footprint from each."""
+    holder = layout.create_cell("TOP_UP")
+    layer = layout.layer(number, 22)
+    half = int(round(spacing / 2 / layout.dbu))
+    for width, height in sizes:
+        square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
+        right = int(round(width / layout.dbu))
+        top_edge = int(round(height / layout.dbu))
+        square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
+        footprint = pya.Box(-half, -half, right + half, top_edge + half)
+        placed = pya.Region()
+        for piece in room.each():
+            corner = piece.bbox().p1
+            before = holder.child_instances()
+            holder.fill_region(pya.Region(piece), square.cell_index(), footprint, corner)
+            if holder.child_instances() > before:
+                placed = pya.Region(holder.begin_shapes_rec(layer))
+        room -= placed.sized(half)
     shapes = pya.Region(holder.begin_shapes_rec(layer))
     count = shapes.count()
     top.shapes(layer).insert(shapes)
@@ -402,6 +465,21 @@ for name, (process, result, log) in metal_runs.items():
 for name in metal_here:
     count = fill_metal(name)
     say(f"{name}: {count} own fill shapes")
+    added[name] = added.get(name, 0) + count
+
+# Top up a top metal between the parent's straps.
+# The kit's pattern, 5 by 10 um on a fixed raster, seldom meets the bands between the straps,
+# so squares of 10 um (the widest fill that the kit allows), then 5 by 10 and 5 um squares go
+# into each band, keeping the kit's spacings to the straps and to the kit's own fill.
+for name, region in straps.items():
+    number = fill_layers[name]
+    half = TOP_METAL_SPACING / 2
+    room = pya.Region(inset(die, top_margin)) - grown(region, TOP_METAL_SPACING - half)
+    near = room.sized(int(round(4.0 / layout.dbu)))
+    room -= grown(layer_region(number, 0, near) + layer_region(number, 2, near), TOP_METAL_FILL[name] + 0.05 - half)
+    room -= grown(layer_region(number, 22, near), half)
+    count = fill_bands(room, number, ((10.0, 10.0), (5.0, 10.0), (10.0, 5.0), (5.0, 5.0)), TOP_METAL_SPACING)
+    say(f"{name}: {count} own fill shapes between the parent's straps")
     added[name] = added.get(name, 0) + count
 
 # Top up Activ

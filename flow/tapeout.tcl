@@ -144,6 +144,12 @@ if {[info exists ::env(FLOW_TAPEOUT_DECAP)]} {
   puts "tapeout: [expr {[llength $boxes] / 5}] routing violations after the swap, $taken_back swaps taken back"
 }
 
+# Re-lay the top's TopMetal2 straps at one offset over every partition, so that the partitions
+# can fill that layer between them. FLOW_TAPEOUT_STRAPS gives the pattern.
+if {[info exists ::env(FLOW_TAPEOUT_STRAPS)]} {
+  source $flow_dir/top_straps.tcl
+}
+
 # Check that no cell of the start moved, changed or went
 set moved 0
 set changed 0
