@@ -93,11 +93,11 @@ lanier_fec_tapeout,core_area_um2,1.9081e+07
 lanier_fec_tapeout,die_area_um2,1.98913e+07
 lanier_fec_tapeout,excepted_endpoints,19200
 lanier_fec_tapeout,exceptions,18
-lanier_fec_tapeout,hold_slack_ns,0.160638
+lanier_fec_tapeout,hold_slack_ns,0.162428
 lanier_fec_tapeout,max_delays_ns,178.51
 lanier_fec_tapeout,period_ns,8.51
-lanier_fec_tapeout,power_mw,192.813
-lanier_fec_tapeout,setup_slack_ns,0.974021
+lanier_fec_tapeout,power_mw,192.781
+lanier_fec_tapeout,setup_slack_ns,0.980054
 lanier_fec_tapeout,synth_cells,31774
 lanier_fec_tapeout,timed_endpoints,67836
 lanier_fec_tapeout,wire_length_um,6.03479e+06

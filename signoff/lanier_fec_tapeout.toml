@@ -1,6 +1,6 @@
 # Release 1.3 of the top: release 1.2's layout with a buffer at each SRAM input that switching
-# neighbours could slow past its limit, decap cells in place of most fill cells, and density
-# fill in its stream
+# neighbours could slow past its limit, decap cells in place of most fill cells, TopMetal2
+# supply straps re-laid at one offset over every partition, and density fill in its stream
 include = "signoff/lanier_fec.limits.toml"
 design = "build/eco/src/design.json"
 
@@ -15,12 +15,13 @@ gds = "build/tapeout/lanier_fec/6_final.gds"
 # The repair buffers 30 FIFO SRAM inputs beside their pins, one with a spare buffer and 29 with
 # new ones. Their drivers' own edges are too slow for the pins, so no change of metal alone
 # cures them, and the cells and connections of release 1.2 (base_layers, netlist) cannot stay
-# as they were. Fill cells also become decap cells for Activ density. Every cell of release
-# 1.2 keeps its place, size and logic.
+# as they were. Fill cells also become decap cells for Activ density, and the TopMetal2 straps
+# and their TopVia2 arrays are laid again, so that each partition can fill TopMetal2 between
+# them. Every cell of release 1.2 keeps its place, size and logic.
 [frozen]
 start = "build/eco/lanier_fec/6_final.def"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-reason = "30 FIFO SRAM inputs get a buffer beside the pin, 29 new and one spare, fill cells become decap cells, and density fill goes into the stream alone"
+reason = "30 FIFO SRAM inputs get a buffer beside the pin, 29 new and one spare, fill cells become decap cells, the TopMetal2 supply straps and their TopVia2 arrays are laid again at one offset over the partitions, and density fill goes into the stream alone"
 
 [[mode]]
 name = "func"
