@@ -543,7 +543,14 @@ tapeout-checks:
 
 # The README's pictures and IR maps of the tape-out layouts
 tapeout-pictures:
-	$(MAKE) $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) readme-picture ir-maps
+	$(MAKE) $(TAPEOUT_VARIABLES) $(TAPEOUT_POWER) readme-picture ir-maps topmetal2-picture
+
+# TopMetal2 over the southwest corner of the southern partition in the filled top stream: the
+# top's straps, with the feed's fingers ending 250 um into the column, and the partition's fill
+.PHONY: topmetal2-picture
+topmetal2-picture: $(T)/6_final.gds
+	klayout -zz -r scripts/topmetal2_picture.py -rd gds=$(T)/6_final.gds \
+	  -rd out=doc/images/topmetal2_partition_corner.png -rd window=150,0,650,300
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
