@@ -208,12 +208,21 @@ def grown(region, distance):
     return region.sized(int(round(distance / layout.dbu)))
 
 
+def drop_unused(indices):
+    """Delete the shape cells that no fill took, which would stand as top cells of the stream."""
+    for index in indices:
+        if layout.is_valid_cell_index(index):
+            layout.delete_cell(index)
+
+
 def fill_squares(room, number, sizes, spacing):
     holder = layout.create_cell("TOP_UP")
+    squares = []
     layer = layout.layer(number, 22)
     half = int(round(spacing / 2 / layout.dbu))
     for width, height in sizes:
         square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
+        squares.append(square.cell_index())
         right = int(round(width / layout.dbu))
         top_edge = int(round(height / layout.dbu))
         square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
@@ -226,6 +235,7 @@ def fill_squares(room, number, sizes, spacing):
     count = shapes.count()
     top.shapes(layer).insert(shapes)
     layout.delete_cell_rec(holder.cell_index())
+    drop_unused(squares)
     return count
 
 
@@ -234,10 +244,12 @@ def fill_bands(room, number, sizes, spacing):
     corner, so that a band just as tall as a footprint takes a row of shapes. The pieces are
     the bands between a parent's straps, whole, since tiles would cut a footprint from each."""
     holder = layout.create_cell("TOP_UP")
+    squares = []
     layer = layout.layer(number, 22)
     half = int(round(spacing / 2 / layout.dbu))
     for width, height in sizes:
         square = layout.create_cell(f"TOP_UP_{number}_{width}_{height}")
+        squares.append(square.cell_index())
         right = int(round(width / layout.dbu))
         top_edge = int(round(height / layout.dbu))
         square.shapes(layer).insert(pya.Box(0, 0, right, top_edge))
@@ -254,6 +266,7 @@ def fill_bands(room, number, sizes, spacing):
     count = shapes.count()
     top.shapes(layer).insert(shapes)
     layout.delete_cell_rec(holder.cell_index())
+    drop_unused(squares)
     return count
 
 
@@ -508,6 +521,10 @@ if not outside.is_empty():
         say(f"prBoundary: the outline, {outline.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
     else:
         stop(f"{top.name} already holds a prBoundary that may not be its outline")
+# The stream holds the design's top cell alone: no cell of the fill steps may be left over
+strays = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+if strays:
+    stop("cells outside the design's hierarchy: " + " ".join(sorted(strays)))
 # Without dates in the header, the same layout gives the same file
 pathlib.Path(out).parent.mkdir(parents=True, exist_ok=True)
 options = pya.SaveLayoutOptions()
