@@ -511,9 +511,10 @@ FILL_BOUND = $(CHECKS)/fill_bound
 fill_bound = set -o pipefail; mkdir -p $(FILL_BOUND)/$(1) && \
 	ln -sf $(abspath $(2)/6_final.v) $(FILL_BOUND)/$(1)/6_final.v && \
 	klayout -zz -r scripts/fill_shapes.py -rd gds=$(2)/6_final.gds -rd out=$(FILL_BOUND)/$(1)/fill.txt \
-	  -rd skip='$(3)' | tee $(FILL_BOUND)/$(1)/fill_shapes.log && \
-	export FLOW_FILL_SHAPES=$(abspath $(FILL_BOUND)/$(1)/fill.txt) && \
-	$(call parasitics,$(1),$(2),$(FILL_BOUND)/$(1)/spef,$(FILL_BOUND)/$(1)/parasitics.log)
+	  -rd skip='$(3)' | tee $(FILL_BOUND)/$(1)/fill_shapes.log || exit 1; \
+	export FLOW_FILL_SHAPES=$(abspath $(FILL_BOUND)/$(1)/fill.txt); \
+	$(call parasitics,$(1),$(2),$(FILL_BOUND)/$(1)/spef,$(FILL_BOUND)/$(1)/parasitics.log) && \
+	grep -q -E "^parasitics: [0-9]+ fill shapes taken in" $(FILL_BOUND)/$(1)/parasitics.log
 
 .PHONY: fill-timing
 fill-timing: $(P)/6_final.gds $(T)/6_final.gds
