@@ -571,11 +571,18 @@ run that settles it.
        at steps of 5.28 um against the straps' 30 um pitch, so no 5 um band
        lies under a strap or clear of one in all four. The partition alone
        cannot hold the kit's minimum of 25% on TopMetal2.
-     - Medium
-     - The partition leaves TopMetal2 to the top. Its sign-off lists
-       ``drc:rule/TM2.c`` as a 'tool:' row in ``signoff/pending``.
-     - ``make partition-density``: TopMetal2 over each partition at the top
-       within 25 to 70%; ``make partition-density-fails`` (record 21).
+     - High
+     - Records 21 to 24 kept the partition's ``drc:rule/TM2.c`` as a 'tool:' row,
+       since the deck judges a block by every layer. That was the project's
+       own: the top's straps decided where fill could go. From record 25 the
+       top's tape-out stage lays its TopMetal2 straps again, 10 um every
+       26.14 um, at one offset over all four partitions (48 steps apart),
+       and the partition fills the 10 um bands between them with 10 um
+       squares: 28.6% of the partition, 67.0% with the straps.
+     - The partition's sign-off with the release bars, SIGNOFF PASS with
+       TM2.c passing; ``make partition-density`` (66.96 to 66.97% over each
+       placement) and ``make partition-density-fails``; the flat IR run on
+       the new straps (record 25).
    * - G6
      - The kit's metal fill pattern left the routed levels at 21 to 27% on
        Metal1 to Metal5 against the 35% minimum, and its gaps were too
@@ -624,10 +631,11 @@ run that settles it.
        5 nm grid in the kit's own layout (16,384 markers).
      - Medium
      - None in the block: the SRAM layout is the kit's, and the partition's
-       own DRC and LVS pass on the same stream but for TopMetal2.
-       ``signoff/pending`` lists the three items as 'tool:' rows that follow
-       the partition's.
-     - The top's sign-off in the release run (record 23).
+       own DRC and LVS pass on the same stream. With the partition signed
+       off (G5, record 25) the three rows leave ``signoff/pending``.
+     - The top's sign-off with the release bars on the layout of record 25:
+       LVS 11 of 11 and ``levels`` pass, and its DRC shows no off-grid pin,
+       with the partition a signed-off black box.
    * - G10
      - The top's bench never reset the core while a ``CH_CFG`` write was
        in its transfer, so a transfer that lets the flow ID follow the

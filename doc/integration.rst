@@ -487,7 +487,8 @@ The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
 sustained virus window (sign-off power of the release run, record 17, each
 partition counted with its own run's 31.79 mW), so at 1.25 times that each
 rail carries about 200 mA through the taps. The flat IR run over both
-levels (``make flat-ir``, record 23) fed the grid at the taps alone and found
+levels (``make flat-ir``, record 25, on the re-laid TopMetal2 straps) fed
+the grid at the taps alone and found
 the drops below. What is left of the 2% is yours for the chip grid
 between the supply and the taps, which also feeds the MAC.
 
@@ -500,17 +501,20 @@ between the supply and the taps, which also feeds the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.368% (4.42 mV)
+     - 0.541% (6.49 mV)
      - 2% (24 mV)
-     - 1.632% (19.58 mV)
+     - 1.459% (17.51 mV)
    * - ``VSS``
-     - 0.358% (4.29 mV)
+     - 0.545% (6.55 mV)
      - 2% (24 mV)
-     - 1.642% (19.71 mV)
+     - 1.455% (17.45 mV)
 
-The worst drop of both rails lies in the egress corner under the notch, at
-``core_clk`` leaf buffers, 2.7 mm (``VDD``) and 3.6 mm (``VSS``) from the west
-edge. The grid carries extra straps beside the top's
+The worst drop of both rails lies in the egress corner under the notch,
+3.3 mm (``VDD``, at a repair buffer) and 3.6 mm (``VSS``, at a ``core_clk``
+leaf buffer) from the west edge. Release 1.3's straps, 10 um every 26.14 um
+against 19.5 um every 30 um before, carry the current over the column on
+about half the TopMetal2, so the drops are about half as large again as
+release 1.2's (0.368% and 0.358%, record 23). The grid carries extra straps beside the top's
 strongest clock buffers: a ``VDD`` strap at the rail ends of the strip,
 ``VSS`` straps around the strip's clock feed and a second strap pair along
 the column's east side. The clock-tree stage sets each of the top's clock
@@ -519,7 +523,9 @@ has no other clock buffer within 10 um along it. The hot-spot check of the
 same run found no tile more than 0.75 mV over its surroundings on either rail.
 The block's planned shares, 0.625% inside each partition and
 1.375% in the top at 1.25 times the virus, add up to the whole 2%, but the
-drops measured there (0.141% and 0.276% on ``VDD``) leave most of it free.
+drops measured there on ``VDD`` (0.141% inside the worst partition, and in the
+top 0.427% at the partitions' pins and 0.541% at its own cells, record 25)
+leave most of it free.
 
 Test
 ====
@@ -743,9 +749,11 @@ or GatPoly fill lies over a cell. Fill cells of four and eight sites are
 decap cells of the same width at both levels, since no Activ fill may lie
 over a cell and the rows alone left Activ under its minimum.
 
-The partition leaves TopMetal2 free for the top's supply straps, which cover
-67% of it over each partition, and the top's fill keeps off the partitions'
-footprints on every layer. Your chip's fill need not enter the block: the
+The top's TopMetal2 supply straps cross each partition at one offset from
+its origin, 10 um wide every 26.14 um, and the partition fills the 10 um
+bands between them with 10 um squares in its own cell: 28.6% of the
+partition, 67.0% with the straps (record 25). The top's fill keeps off the
+partitions' footprints on every layer. Your chip's fill need not enter the block: the
 abstract blocks every layer over the L. The top's stream carries its L as
 the prBoundary (189/0), so the kit's density deck measures the block over
 the L and not over its bounding box. With decap cells in the top's rows
@@ -775,11 +783,6 @@ Known limits
   cover the top's registers at the nominal extraction.
 * IR drop was analysed statically, with ideal sources at the taps. Your
   grid's resistance up to the taps, and dynamic drop, are not included.
-* The partition alone does not meet the kit's global TopMetal2 density
-  minimum of 25%: that layer over the partitions is the top's, whose straps
-  cover 67% of it, and the partition leaves it empty. At the top the layer
-  reads 58.56%, within the kit's window. The partition's sign-off lists the
-  rule as open, and so the top's levels check (``signoff/pending``).
 * The kit's density windows that overlap the notch fail on the block alone
   (``signoff/pending``), since the deck counts a window's part outside the
   prBoundary as empty. Over their part inside the L they pass
@@ -788,8 +791,10 @@ Known limits
 * The top's sign-off DRC runs the kit's main rules and its density rules,
   as the release bars do at this size. The extra rules passed once on
   release 1.1's layout (``make drc-extra``, record 16); they have not run to
-  their end on release 1.2's or 1.3's top. The partition's whole run checks
-  them.
+  their end on release 1.2's or 1.3's top. On the partition the release
+  bars leave them out too; a run of its DRC without the bars passed them on
+  its first filled stream of record 25, which differs from the released one
+  only by three unplaced fill cells that record 25 removed.
 * The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are
   not provided.
 * Coupling is analysed only by the layout flow's estimate (see `Signal

@@ -793,16 +793,28 @@ values, and judges each layer of each window that overlaps the notch over
 the window's part inside the L; ``make notch-density-fails`` judges the same
 windows over their whole area, as the deck does, and must fail.
 
-TopMetal2 over each partition belongs to the top, whose supply straps cover
-67% of it, 19.5 um wide with gaps of 10.5 um, too narrow for the 5 um
-minimum of TopMetal2 fill and its 3 um spacing. Fill in the partition's own
-cell would have to suit all four placements at once, and the placements sit
-at steps of 5.28 um against the straps' pitch of 30 um: no band of 5 um lies
-under a strap or 3 um clear of one in all four. The partition therefore
-leaves TopMetal2 empty, and its own density check fails the kit's global
-minimum of 25% on that layer. ``signoff/pending`` lists that one rule, and
-``make partition-density`` holds TopMetal2 over each placed partition at the
-top within the kit's window of 25 to 70%.
+TopMetal2 over each partition is shared: the top's supply straps cross it,
+and the partition fills the bands between them in its own cell, so that all
+four copies carry the fill. The fill must suit all four placements at once.
+Until record 25 the straps were 19.5 um wide every 30 um, from the core's
+edge, while the placements sit 1,254.72 um apart, 5.28 um short of a whole
+number of pitches: the straps fell at a different offset over each copy, no
+band lay clear of them in all four, and the partition alone failed the kit's
+global TopMetal2 minimum of 25%. From record 25 the top's tape-out stage
+lays the straps again (``flow/top_straps.tcl``), 10 um wide every 26.14 um,
+VDD and VSS in turn, the first 11.14 um above each partition's origin: the
+placements stand 48 steps apart, so the pattern falls at the same place over
+every copy. The gaps of 16.14 um leave bands of 10 um at the kit's 3 um
+fill spacing (3.05 um kept), which take one row of 10 um squares, the
+largest TopMetal2 fill that the kit allows. One setting (``TOP_STRAPS`` in
+the Makefile) drives both the top's straps and the partition's fill. The
+straps cover 38.4% of each partition and its fill 28.6%, 67.0% together
+under the kit's maximum of 70%. The narrower straps carry the current over
+the column at about half the old width per rail; the flat IR run on the new
+top read 0.55% at worst against the top's 1.375% at 1.25 times the virus
+power (record 25). ``make partition-density`` still
+holds TopMetal2 over each placed partition at the top within the kit's window
+of 25 to 70%.
 
 Fill adds capacitance to nearby wires that the extraction of the routed
 database does not see. ``make fill-timing`` extracts each level with its

@@ -344,6 +344,24 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - not run
      - n/a
+   * - 25
+     - partition
+     - TopMetal2 fill between the top's re-laid straps (28.6%), sign-off with the release bars: SIGNOFF PASS, on the first stream and on the stream without its stray cells
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 468,425
+   * - 25
+     - top
+     - TopMetal2 straps re-laid at one offset over the partitions, sign-off with the release bars: SIGNOFF FAIL, 31 passed; drc fails only the notch windows (open rows); lvs, levels, record pass
+     - +0.980
+     - 0
+     - +0.162
+     - 0
+     - 6 windows in each of 6 rules (open rows)
+     - n/a
 
 RTL freeze
 ==========
@@ -367,4 +385,6 @@ by its whole run of record 21. The top's rows of release 1.3
 (``lanier_fec_tapeout``) were written by a run of the eight checks that make
 its recorded figures (``--only bench,size,placement,routing,power,slack,
 constrained,exceptions --record``) on release 1.3's layout (record 24). Its
-figures equal those of the release run of record 23.
+figures equal those of the release run of record 23. On the re-laid TopMetal2 straps, a run of
+``--only power,slack --record`` renewed its power and slack rows (record 25),
+which the top's whole run then met within 2%.

@@ -17,18 +17,20 @@ from its layout by the picture step of `make tapeout-pictures`: the four partiti
 SRAMs (cyan) under the notch that holds the MAC, the standard-cell regions (grey dots, fill
 hidden) in the strip, the band and the egress corner, and the signal pins on the edges. The
 partition's own picture is `doc/images/fec_channel.png` (its four banks in cyan).
+`doc/images/topmetal2_partition_corner.png` shows TopMetal2 over the southwest corner of the
+southern partition in the filled top stream of record 25 (drawn by `make topmetal2-picture`):
+the top's straps in blue, the west feed's fingers ending 250 um into the column, and the
+partition's fill squares in orange in every band between the straps, over the TopMetal1 in grey.
 
-**Status: release 1.3, commit a29d360, not signed off.** The second release run (record 23, a
-clean clone of commit 55dff67) rebuilt releases 1.1 and 1.2 and built 1.3 in 22 minutes, and
-every one of the project's own checks passed on it. The partition's sign-off failed the release
-bars only on its open TopMetal2 density row. The top's sign-off was killed by the memory limit
-after 24 checks, because the extra-rules DRC had been started beside it; run again alone in the
-same clone at commit a29d360, its sign-off ended SIGNOFF FAIL after 10,535 s with 28 checks
-passed. Every failed item follows the partition's open TopMetal2 row or the notch, as listed
-below, except one of the project's own: `runs/signoff.csv` had no row of the top's release 1.3
-configuration. Record 24 (commits c56b98a to 5f07679, on the same layouts) wrote those rows
-with `--record` and added a bench check that catches one more mutant; no whole run of the top
-has followed. The top's extra-rules DRC has not run to its end on 1.3.
+**Status: release 1.3, commit 8ab55c5 (the last that changes what is built), not signed off.**
+Record 25 (commits 227cd26 to 8ab55c5, runs in the working build, not a clean clone) closed
+the partition's TopMetal2 density row, which records 21 to 24 had kept open as the tool's: the
+top's TopMetal2 straps are laid again at one offset over all four partitions and the partition
+fills that layer between them. The partition's sign-off with the release bars ended SIGNOFF PASS. The top's, on the same
+layouts, ended SIGNOFF FAIL after 2 h 52 min with 31 checks passed: its DRC fails only the kit's
+density windows that overlap the notch, the two 'tool:' rows below, and LVS, levels, record and
+every other check pass. The top's extra-rules DRC has not run to its end on 1.3, and no clean
+clone has run the release since record 23.
 
 Release 1.3 is an ECO on release 1.2's layouts, which `make` rebuilds first, as it rebuilds
 release 1.1 (commit 6fdf4df) from the frozen tree in `rtl/`, `flow/` and `constraints/`;
@@ -36,8 +38,13 @@ release 1.2's RTL and test changes are the patches in `eco/` (Lanier-FEC plan, R
 as an ECO, and Release 1.3 as a tape-out ECO). Release 1.2 is commit 7738663 and release 1.0
 commit 96e839c; records 16, 19 and 22 say how to rebuild them.
 
-Changes since 1.2 (records 20 to 24):
+Changes since 1.2 (records 20 to 25):
 
+- The top's TopMetal2 supply straps are laid again in its tape-out stage, 10 um every 26.14 um
+  (19.5 um every 30 um before), at one offset over all four partitions, with their feeds and
+  TopVia2 arrays; no cell or signal wire moves. The partition fills TopMetal2 between them
+  (28.6%), so it meets the kit's global TopMetal2 minimum alone and signs off (record 25,
+  `doc/images/topmetal2_partition_corner.png`).
 - Parasitics that agree with sign-off's. The flow's extraction read a quarter to a third of
   sign-off's Elmore delay at the median, because the platform's RC script left the via
   resistances at a tenth of the kit's, and the router's extractor read 4 to 8% more
@@ -63,39 +70,41 @@ Changes since 1.2 (records 20 to 24):
 
 ## Targets and results
 
-Figures come from the release run of record 23: the partition's and the project's own checks
-from `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 55dff67, the top's
-sign-off figures from its run with the release bars in the same clone at commit a29d360, which
-built the same layouts. Those marked *SRAM* rest on the kit's SRAM Liberty views.
+Figures come from record 25's runs in the working build, on the layouts with the re-laid
+TopMetal2 straps (top DEF af4789c7..., filled top stream b5f7f924...): each level's sign-off with
+the release bars, the top's run with `--record` on power and slack, and `make tapeout-checks`
+(commits 227cd26 to 8ab55c5); none is a clean clone. Those marked *SRAM* rest on the kit's SRAM
+Liberty views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +0.974 ns | sign-off slack (*SRAM*) |
-| Hold, fast corner | >= 0 | +0.061 ns | +0.161 ns | sign-off slack |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +0.980 ns | sign-off slack (*SRAM*) |
+| Hold, fast corner | >= 0 | +0.061 ns | +0.162 ns | sign-off slack |
 | Parasitics against sign-off's, every net, every corner | within 0.2% | ratio 1.0000 | ratio 1.0000 | own `make spef-compare` |
 | SRAM inputs flagged against switching neighbours | none | | none (30 in 1.2) | own coupling check, fresh session |
 | ECO: cells of 1.2 moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen, goals |
 | ECO: cells added, nets rerouted | | 0, 0 | 29, 78 (record 21, before the decap cells) | sign-off frozen |
-| Density, kit's rules | pass | all but TopMetal2 (0%, open) | global densities pass over the L (Activ 39.73%); six windows per rule that overlap the notch fail (open) | sign-off drc with density |
+| Density, kit's rules | pass | pass (TopMetal2 28.63%, Activ 38.59%) | global densities pass over the L (TopMetal2 51.52%, Activ 39.73%); six windows per rule that overlap the notch fail (open) | sign-off drc with density |
 | Density windows that overlap the notch, over their part inside the L | 25 to 65% (Activ), 25 to 75% (metals) | | 31.51 to 62.42% (84 window layers) | own `make notch-density` |
-| TopMetal2 over each placed partition | 25 to 70% | | 66.5 to 67.3% | own `make partition-density` |
-| DRC main rules, LVS, antenna, with fill | clean | pass | main rules: only metal1_pin_Offgrid, inside the kit's bank SRAMs (open); LVS error on the partition inside (open); antenna pass | sign-off drc, lvs, antenna |
-| Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.44 ns | sign-off clocks (partition), own flat timing (top) |
-| Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.61 ns | sign-off clocks (partition), own flat timing (top) |
-| Setup and hold, flat over both levels | >= 0 | | +0.973 ns / +0.061 ns | own flat timing, worst mode and corner |
-| Setup and hold, flat, fill as grounded metal | >= 0 | | +0.957 ns / +0.079 ns | own `make fill-timing` |
-| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.368% / 0.358% worst | own flat IR run (VDD / VSS) |
+| TopMetal2 over each placed partition | 25 to 70% | 28.6% of fill alone | 66.96 to 66.97% with the top's straps | own `make partition-density` |
+| DRC main rules, LVS, antenna, with fill | clean | pass | pass, the signed-off partition and the kit's SRAMs as black boxes | sign-off drc, lvs, antenna |
+| Core clock insertion, flat | <= 5.1 ns | 1.46 ns | 3.42 ns | sign-off clocks (partition), own flat timing (top) |
+| Core clock skew, flat | <= 0.7 ns | 0.25 ns | 0.60 ns | sign-off clocks (partition), own flat timing (top) |
+| Setup and hold, flat over both levels | >= 0 | | +0.979 ns / +0.061 ns | own flat timing, worst mode and corner |
+| Setup and hold, flat, fill as grounded metal | >= 0 | | +0.965 ns / +0.079 ns | own `make fill-timing` |
+| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.541% / 0.545% worst | own flat IR run (VDD / VSS) |
 | IR hot spots on the flat map | none | | 0 on VDD, 0 on VSS | own hot-spot listing |
-| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.169% | sign-off ir |
-| Power over the sustained virus window | | 31.8 mW | 192.8 mW, each partition at its own run's 31.83 mW | sign-off power |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.237% | sign-off ir |
+| Power over the sustained virus window | | 31.8 mW | 192.78 mW, each partition at its own run's 31.83 mW | sign-off power |
 | Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
 | Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 17; 26, 18 with the bench of c56b98a (record 24) | sign-off mutants |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 18 | sign-off mutants |
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
 The IR maps of both rails, `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`, are release
-1.2's (record 19); the flat IR run of release 1.3 read the same worst drops. The maps before and
+1.2's (record 19), drawn before the TopMetal2 straps were laid again; the flat IR run of record
+25 reads 0.541% and 0.545% where they show 0.368% and 0.358%, and they were not redrawn. The maps before and
 after the hot-spot changes of 1.0 are beside them (record 13).
 
 ## Closed and open
@@ -107,20 +116,14 @@ modes, the flow of both levels to merged GDS, the ECOs of releases 1.2 and 1.3 w
 frozen checks, the spare cells, the frozen top pins, parasitics that equal sign-off's on every
 net, the 30 SRAM inputs flagged against switching neighbours, density fill of both levels, the
 hand-off views with their manifest, the IR hot spots (none on the flat map of either rail), the
-memory BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, and
-every sign-off check of both levels but those of the open rows below and the top's `record` check.
+memory BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, the
+partition's TopMetal2 density (the top's straps and the partition's fill, record 25), and every
+sign-off check of
+both levels but the top's density windows over the notch below: the partition signs off with the
+release bars, and the top's LVS, levels and `record` checks pass.
 
 Open, with `signoff/pending`:
 
-- The partition alone fails the kit's global TopMetal2 density minimum (`drc:rule/TM2.c`, 0%
-  against 25%). That layer over each partition is the top's: its supply straps cover 67% of it
-  with 10.5 um gaps, at a different offset in each of the four placements, so no fill of the
-  partition's own cell fits under or beside them in all four. The row starts with 'tool:',
-  since the density deck can judge a block only by every layer. `make partition-density`
-  stands in: TopMetal2 over each placed partition reads 66.5 to 67.3% at the top, inside the
-  kit's 25 to 70%. The top's levels check then sees the partition open and stays open
-  (`levels:fec_channel`, a row of its own). Under the release bars an open row fails, so
-  neither level can be signed off while the row stands (records 22 and 23).
 - The top's density windows that overlap the notch (`drc:rule/AFil.g2` and `drc:rule/M*Fil.h`,
   six windows each). The kit's density deck counts the part of a window outside the
   prBoundary as empty, so a window that overlaps the notch, which the chip's MAC takes and the
@@ -128,23 +131,11 @@ Open, with `signoff/pending`:
   with 'tool:'. `make notch-density` stands in: it judges each layer of each window that
   overlaps the notch over the window's part inside the L, and all 84 pass (31.51 to 62.42%);
   `make notch-density-fails` sees it fail when the windows are judged whole. Every global
-  density and every window inside the L passes the kit's deck (Activ 39.73%, record 23). Record
-  22 had listed these rows as the tool's while the top's stream still lacked its prBoundary,
-  which let the deck judge the whole bounding box; that part was the project's own.
-- The top's LVS stops with an error on the partition inside it (`lvs:inside/fec_channel`), and its
-  DRC flags `metal1_pin_Offgrid` (`drc:rule/metal1_pin_Offgrid`), its levels check the
-  partition's FAIL (`levels:fec_channel`). Sign-off takes a macro's layout as clean only from a
-  signed-off run of it, and the partition's runs end on its TopMetal2 row above. So the top's
-  LVS cannot judge the partition, and its DRC checks inside the partition and inside the kit's
-  bank SRAMs, which the partition's own DRC leaves as the kit's black boxes: every one of the
-  16,384 markers lies on one of 256 Metal1 pin shapes per bank SRAM that the kit's SRAM layout
-  draws 1 nm off the 5 nm grid. The partition's own LVS and DRC pass on the same stream but for
-  TopMetal2. 'tool:' rows list all three, as they follow from the partition's row.
-- The top's sign-off check `record` failed in the release runs of records 22 and 23, since
-  `runs/signoff.csv` had no row of `lanier_fec_tapeout`. A run of the eight checks that make the
-  top's recorded figures, with `--record`, wrote them on release 1.3's layout (record 24, 2 h 25 min
-  beside `make drc-extra`), and they equal record 23's. No whole run of the top has judged them
-  since, so the item stays open until the next release run.
+  density and every window inside the L passes the kit's deck (Activ 39.73%, TopMetal2 51.52%,
+  record 25). Under the release bars an open row fails, so the top cannot be signed off while
+  these rows stand. Record 22 had listed these rows as the tool's while the top's stream still
+  lacked its prBoundary, which let the deck judge the whole bounding box; that part was the
+  project's own.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's filled layout. With the fill in, each of its parts runs flat on one core for hours and
   holds up to 37 GB. Started beside the top's sign-off in the release run of record 23 it filled
