@@ -26,10 +26,10 @@ partition's fill squares in orange in every band between the straps, over the To
 Record 25 (commits 227cd26 to 8ab55c5, runs in the working build, not a clean clone) closed
 the partition's TopMetal2 density row, which records 21 to 24 had kept open as the tool's: the
 top's TopMetal2 straps are laid again at one offset over all four partitions and the partition
-fills that layer between them. The partition's sign-off with the release bars ended SIGNOFF PASS. The top's, on the same
-layouts, ended SIGNOFF FAIL after 2 h 52 min with 31 checks passed: its DRC fails only the kit's
-density windows that overlap the notch, the two 'tool:' rows below, and LVS, levels, record and
-every other check pass. The top's extra-rules DRC has not run to its end on 1.3, and no clean
+fills that layer between them. The partition's sign-off with the release bars ended SIGNOFF
+PASS. The top's, on the same layouts, ended SIGNOFF FAIL after 2 h 52 min with 31 checks passed:
+its DRC fails only the kit's density windows that overlap the notch, the two 'tool:' rows below,
+and LVS, levels, record and every other check pass. The top's extra-rules DRC has not run to its end on 1.3, and no clean
 clone has run the release since record 23.
 
 Release 1.3 is an ECO on release 1.2's layouts, which `make` rebuilds first, as it rebuilds
@@ -72,8 +72,9 @@ Changes since 1.2 (records 20 to 25):
 
 Figures come from record 25's runs in the working build, on the layouts with the re-laid
 TopMetal2 straps (top DEF af4789c7..., filled top stream b5f7f924...): each level's sign-off with
-the release bars, the top's run with `--record` on power and slack, and `make tapeout-checks`
-(commits 227cd26 to 8ab55c5); none is a clean clone. Those marked *SRAM* rest on the kit's SRAM
+the release bars, the top's run with `--record` on power and slack, and `make tapeout-checks`,
+with `make fill-timing` run again on the partition's stream without its stray cells (commits
+227cd26 to 8ab55c5); none is a clean clone. Those marked *SRAM* rest on the kit's SRAM
 Liberty views.
 
 | Target | Limit | Partition | Top | Run |
