@@ -249,3 +249,17 @@ line alone), so that the top's run kept reading the report of the old one::
     SIGNOFF PASS fec_channel_tapeout: 31 passed; not applicable: rebuilt, levels, faults
 
 with the same figures as the first run.
+
+Once the top's run had ended, the partition's stream without stray cells
+was rebuilt by ``make tapeout`` (347a9be0..., byte for byte the one above),
+and the top's filled stream built from it came out byte for byte the one
+that the top's sign-off judged (b5f7f924...). The partition's sign-off with
+the release bars then ran again alone in its own folder, from 06:26 to
+06:46, so that the working build's report names the released stream::
+
+    signoff run signoff/fec_channel_tapeout.toml -j 8 --release
+
+    PASS  drc          3 of 3 items passed, 1149 s
+    SIGNOFF PASS fec_channel_tapeout: 31 passed; not applicable: rebuilt, levels, faults
+
+The top's sign-off was not run again on it.
