@@ -254,8 +254,8 @@ Once the top's run had ended, the partition's stream without stray cells
 was rebuilt by ``make tapeout`` (347a9be0..., byte for byte the one above),
 and the top's filled stream built from it came out byte for byte the one
 that the top's sign-off judged (b5f7f924...). The partition's sign-off with
-the release bars then ran again alone in its own folder, from 06:26 to
-06:46, so that the working build's report names the released stream::
+the release bars then ran again alone in its own folder, from 06:25 to
+06:44, so that the working build's report names the released stream::
 
     signoff run signoff/fec_channel_tapeout.toml -j 8 --release
 
