@@ -627,7 +627,7 @@ window and queue.
      - Load ``MBIST_CTRL`` (code 1000), shift in bit 0 = 1 and bit 1 for
        the functional-port pass, and pass through Update-DR.
    * - Wait
-     - Poll ``STATUS`` (0x008) until bit 3 (done) is 1.
+     - Poll ``STATUS`` (0x008) until bit 1 is 0 and bit 3 (done) is 1.
      - Load ``MBIST_STATUS`` (code 1001), capture and shift until bit 21
        (done) is 1.
    * - Result

@@ -456,9 +456,10 @@ normal operation:
 Packets ended early
 -------------------
 
-A channel ends a source packet early in two cases, and then accepts and
-drops the rest of the mapper packet up to and including its ``tlast`` beat,
-at one beat a cycle:
+A channel ends a source packet early in the two cases below. It then
+accepts and drops the rest of the mapper packet up to and including its
+``tlast`` beat at one beat a cycle. The first beat after a stall may wait one
+cycle.
 
 * Over-long: the beat that holds payload byte 1,471 (the 1,472nd) does not
   have ``tlast``. The packet is ended with exactly 1,472 payload bytes.
@@ -489,11 +490,11 @@ on.
 Latency
 -------
 
-When the other three channels are idle (nothing queued, nothing in their
-framers and partitions), the first beat of a source packet appears on
-``eg_*`` at most 12 ``core_clk`` cycles after the first beat of its mapper
+When nothing is queued, framed, stored or due on any channel, this one
+included, and ``eg_tready`` is 1, the first beat of a source packet appears
+on ``eg_*`` at most 12 ``core_clk`` cycles after the first beat of its mapper
 packet has been accepted on ``ing*``. The bench measures this as
-``first_word_cycles`` with ``eg_tready`` held at 1.
+``first_word_cycles``.
 
 Egress merge
 ============
@@ -563,9 +564,12 @@ writes.
      - ``pslverr`` = 1, a write has no effect, read data 0.
    * - Read of ``CLEAR``
      - Reads 0, no error.
+   * - Any other access, an error or a write to a read-only register
+       included
+     - No wait state.
 
-An access that is waiting for the core when the core is reset ends with
-``pslverr``, or with the value read after the reset.
+A read that meets a core reset ends with ``pslverr``, or returns the value
+from before the reset or from after it.
 
 Register map
 ------------
@@ -678,8 +682,9 @@ STATUS
    * - 0
      - The core is in reset, as seen through a two-flop synchronizer on
        ``pclk``. It rises by the 3rd ``pclk`` edge after ``core_rst_n``
-       falls and falls by the 4th edge after it rises. Core-side accesses
-       end with ``pslverr`` while it is 1.
+       falls and falls by the 4th edge after it rises. A ``STATUS`` read
+       whose setup phase ends after that edge shows the change. Core-side
+       accesses end with ``pslverr`` while it is 1.
    * - 1
      - A configuration transfer is in flight or waiting.
    * - 2
@@ -701,8 +706,9 @@ once. The core uses the new value at most 16 ``pclk`` cycles after the write
 completes, and ``STATUS[1]`` is 1 until then. When the value applies within
 the traffic is given in `Channel behaviour at the ports`_: ratio, DT and flow
 ID at the next group, source fields at the next packet, enables at packet
-boundaries. A write taken while the core is in reset, or before ``STATUS[0]``
-shows the reset, is sent when the reset ends.
+boundaries, and the stall limit from the cycle in which it reaches the core,
+also within a packet. A write taken while the core is in reset, or before
+``STATUS[0]`` shows the reset, is sent when the reset ends.
 
 JTAG TAP
 ========
@@ -807,8 +813,9 @@ Through APB
 #. Write 0 to ``CTRL`` so that every channel stops at a packet boundary.
 #. Write ``BIST_CTRL`` with bit 0 = 1, and bit 1 = 1 for the functional-port
    pass.
-#. Poll ``STATUS`` until bit 3 (done) is 1, then read bit 4 (pass) and
-   ``BIST_FAIL``.
+#. Poll ``STATUS`` until bit 1 is 0 and bit 3 (done) is 1, then read bit 4
+   (pass) and ``BIST_FAIL``. Bit 1 stays 1 until the start has reached the
+   core, and until then bits 3 and 4 can still show the previous run.
 #. Enable the channels again through ``CTRL``.
 
 Through the TAP
@@ -834,8 +841,10 @@ partition, queue or on ``eg_*``), so it cannot start while the MAC holds
 banks (10 operations on 512 addresses) and 2,560 on the FIFO, and ends at
 most 5,200 ``core_clk`` cycles after it starts, so a run with both passes
 ends within 10,400 cycles of the drain. At the end the core clears every
-window and queue, sets done and sets pass when no SRAM failed. No packet
-leaves during a run, and the window contents from before the run are gone.
+window and queue as a window clear does, so the group in progress is dropped
+and NSS counts again from 1. It sets done, and sets pass when no SRAM
+failed. No packet leaves during a run, and the window contents from before
+the run are gone.
 
 The failure bits come through synchronizers, so read them after done is 1,
 when they no longer change.
@@ -949,7 +958,8 @@ Effect of each reset
        ``pslverr`` while ``STATUS[0]`` is 1. After the release the whole
        configuration is sent again.
      - ``pready``, ``pslverr`` and ``prdata`` 0. Registers go to their reset
-       values, and the configuration is sent after the release.
+       values, and the configuration is sent after the release and is in
+       force within 18 ``pclk`` cycles of the release.
      - Unchanged.
    * - JTAG
      - MBIST_STATUS shows the cleared state from the 3rd ``tck`` edge after
@@ -1033,7 +1043,7 @@ The channel partition is hardened once and placed four times (``u_channel0``
 to ``u_channel3``). Its only clock is ``core_clk``, and its reset comes from
 the top's core reset synchronizer, so it is released synchronously. Every
 output is driven from a flop, and every input reaches flops through at most
-a few levels of logic. The parameter ``LANES`` (16 to 32, set to 32) does not
+a few levels of logic. The parameter ``LANES`` (16 or 32, set to 32) does not
 change the ports.
 
 Ports
@@ -1178,7 +1188,8 @@ A source packet that finds the partition idle (``out_idle`` at 1) presents
 its first beat in the second cycle after that beat is accepted on ``in_*``.
 No beat is presented earlier than that after its handshake. While
 ``out_tready`` stays 1, the beats of a repair after beat 125 follow each
-other at most two cycles apart, whatever the ingress does.
+other at most two cycles apart at 32 lanes and four at 16, whatever the
+ingress does.
 
 Input user field
 ----------------
@@ -1281,9 +1292,10 @@ the collars release the banks (`Memory-test port`_).
      - Value
    * - ``out_tdata``, ``out_tkeep``, ``out_tlast`` while ``out_tvalid`` is 0
      - The contents of the queue entry that is used next: the beat that went
-       through the queue eight queue beats before, or 0 while fewer than
-       eight beats have gone through it since the reset. From a reset until
-       the first beat they are therefore 0.
+       through the queue eight queue beats before, also in the cycle after a
+       new beat is written to that entry, or 0 while fewer than eight beats
+       have gone through it since the reset. From a reset until the first
+       beat they are therefore 0.
    * - ``out_tuser`` while ``out_tvalid`` is 0
      - The value of the last beat presented, bit 1 included. From a reset
        until the first beat, bits 33:2 are all ones and the other bits 0.
@@ -1293,15 +1305,8 @@ the collars release the banks (`Memory-test port`_).
        earlier than the second cycle after that beat is accepted on
        ``in_*``, and it is 1 on the packet's last beat.
    * - ``out_bytes`` while ``out_stored`` is 0
-     - 0 in reset. In the cycle after the ``tlast`` of a stored packet
-       transfers, that packet's length. Otherwise the length of the ADU
-       being written to the window so far: eight for each word written,
-       plus the bytes that ``tkeep`` enables in the beat waiting at the
-       partition's input. The input samples ``in_tkeep`` in every cycle in
-       which ``in_tready`` is 1 and its first entry is free or being
-       emptied, whatever ``in_tvalid`` is. So while ``out_idle`` is 1,
-       ``out_bytes`` is the number of ones that ``in_tkeep`` had in the last
-       such cycle, two cycles earlier when ``in_tready`` stays 1.
+     - 0 in reset, otherwise free. Only its value while ``out_stored`` is 1
+       has a meaning.
    * - ``out_idle``
      - 0 in reset. After the release it rises at the same edge as
        ``in_tready`` would, whatever ``cfg_enable`` is. It is 0 in the cycle
