@@ -102,6 +102,7 @@ proc coupling_analysis {tag} {
   }
 
   set flagged {}
+  set borderline {}
   dict for {master limit} $limits {
     set master_aim [expr {$limit * (1 - $coupling_margin / 100.0) * $::coupling_share}]
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
@@ -109,13 +110,25 @@ proc coupling_analysis {tag} {
         if {[get_property $pin is_clock] || ![llength [get_nets -quiet -of_objects $pin]]} {
           continue
         }
-        # Compare to the picosecond, as the warning does
+        # Compare to the picosecond, as the warning prints the aim
         set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && round($slew * 1000) > round($master_aim * 1000)} {
+        if {![string is double -strict $slew]} {
+          continue
+        }
+        if {round($slew * 1000) > round($master_aim * 1000)} {
           lappend flagged [list [get_full_name $pin] $slew $master_aim]
+        } elseif {$slew > $master_aim} {
+          lappend borderline [list [get_full_name $pin] $slew $master_aim]
         }
       }
     }
+  }
+
+  # The aim is printed to the picosecond, so an input less than half a picosecond over it may
+  # be flagged or not. Take those in only where the list falls short of the warning's count.
+  if {$count ne "" && [llength $flagged] < $count && [llength $flagged] + [llength $borderline] >= $count} {
+    puts "$tag: [llength $borderline] inputs within half a picosecond over the aim are taken in"
+    lappend flagged {*}$borderline
   }
   set flagged [lsort -real -decreasing -index 1 $flagged]
   if {$count ne "" && [llength $flagged] != $count} {
