@@ -23,6 +23,10 @@ TOP_FILES ?= $(call design_files,$(S)design.json)
 
 P := $(BUILD)/$(PARTITION)
 T := $(BUILD)/$(TOP)
+
+# The stage of each level's last step: STAGE=tapeout for the tape-out ECO, and TOP_STAGE where
+# the top's differs from the partition's
+TOP_STAGE ?= $(STAGE)
 PARTITION_SDC := $(S)constraints/$(PARTITION).sdc
 TOP_SDC := $(S)constraints/$(TOP).sdc
 FLOW_COMMON := flow/common.tcl
@@ -50,7 +54,7 @@ PARTITION_LIB := $(P)/views/$(PARTITION)_slow.lib
 	synth-top floorplan-top place-top equivalence-partition check-floorplan check-floorplan-partition check-floorplan-top \
 	early early-partition early-top model bench ci signoff drc-extra clean
 
-all: partition top handoff eco tapeout
+all: partition top handoff eco tapeout release14
 
 # Partition
 synth-partition: $(P)/synth/synth.v
@@ -206,7 +210,18 @@ $(T)/5_2_route.odb: $(T)/4_cts.odb $(call src,flow/top_route.tcl flow/rc_rules.t
 ifeq ($(T_START),)
 $(T)/6_final.def $(T)/6_final.gds &: $(T)/5_2_route.odb $(P)/6_final.gds $(call src,flow/top_finish.tcl flow/gds_merge.py)
 	$(call layout,flow/top_finish.tcl,$(TOP),$(T),$(T)/synth/synth.v,$(TOP_SDC),$(T)/6_finish.log)
-else ifeq ($(STAGE),tapeout)
+else ifeq ($(TOP_STAGE),slew)
+# The repair of the pins that the hand-off's extraction finds over their slew limit, on the
+# start's routed database, which the router's own extraction passed
+$(T)/6_final.def $(T)/6_unfilled.gds &: $(T_START)/6_final.def $(call spefs,$(T_START),$(TOP)) $(P)/6_final.gds \
+	$(call src,flow/slew_eco.tcl flow/spares.tcl flow/gds_merge.py)
+	export FLOW_START=$(abspath $(T_START)); \
+	$(call layout,flow/slew_eco.tcl,$(TOP),$(T),$(T_START)/6_final.v,$(TOP_SDC),$(T)/9_slew.log)
+	@grep -E "^(slew|6_final):" $(T)/9_slew.log
+
+$(T)/6_final.gds: $(T)/6_unfilled.gds $(T)/6_final.def $(call src,flow/fill.py)
+	$(call fill,$(T),-rd 'macros=RM_IHPSG13_\w+|$(PARTITION)')
+else ifeq ($(TOP_STAGE),tapeout)
 # The repair of the SRAM inputs that switching neighbours could slow past their limit, on the
 # start's routed database, with the filled partition's stream, and the TopMetal2 straps re-laid
 # at one offset over the partitions
@@ -241,7 +256,7 @@ $(T)/6_final.def $(T)/6_final.gds &: $(T_START)/6_final.def $(T)/eco/patch.tcl $
 	@grep -E "^eco" $(T)/7_eco.log
 endif
 
-ifeq ($(STAGE),tapeout)
+ifneq ($(filter tapeout slew,$(TOP_STAGE)),)
 $(call spefs,$(T),$(TOP)) &: $(T)/6_final.def $(PARTITION_LEF) $(call src,flow/parasitics.tcl flow/spef_scale.py)
 	$(call parasitics,$(TOP),$(T),$(T)/spef,$(T)/parasitics.log)
 else
@@ -318,13 +333,14 @@ KIT_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 TAPEOUT_STAGE := $(filter tapeout,$(STAGE))
 STAGE_SCRIPT := $(if $(TAPEOUT_STAGE),flow/tapeout.tcl,flow/eco.tcl)
 STAGE_LOG := $(if $(TAPEOUT_STAGE),8_tapeout.log,7_eco.log)
+TOP_STAGE_SCRIPT := $(if $(filter slew,$(TOP_STAGE)),flow/slew_eco.tcl:9_slew.log,$(STAGE_SCRIPT))
 HANDOFF_TAPEOUT := --gds flow/fill.py fill.log --extraction flow/parasitics.tcl parasitics.log \
 	--rules $(KIT_RCX_RULES) --capacitance slow=$(SLOW_CAPACITANCE) fast=$(FAST_CAPACITANCE)
 
 handoff: $(HANDOFF_LAYOUTS) $(HANDOFF_SDCS)
 	python3 scripts/handoff_collect.py --out $(HANDOFF) \
 	  --level $(PARTITION) $(HANDOFF_PARTITION_DIR) $(if $(P_START),$(STAGE_SCRIPT),flow/finish.tcl) \
-	  --level $(TOP) $(HANDOFF_TOP_DIR) $(if $(T_START),$(STAGE_SCRIPT),flow/top_finish.tcl) \
+	  --level $(TOP) $(HANDOFF_TOP_DIR) $(if $(T_START),$(TOP_STAGE_SCRIPT),flow/top_finish.tcl) \
 	  $(if $(T_START),--final-log $(STAGE_LOG)) $(if $(TAPEOUT_STAGE),$(HANDOFF_TAPEOUT)) \
 	  --corners $(CORNERS) --modes $(HANDOFF_MODES) --layout-inputs $(HANDOFF_INPUTS) \
 	  --sdc-script scripts/handoff_sdc.tcl
@@ -361,7 +377,10 @@ $(ECO)/src/design.json: $(call src,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -t
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; patch -d $(ECO)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 -c 'import json, sys; \
+	$(call point_design_files,$(ECO)/src)
+
+# $(call point_design_files,ROOT): point the design files of a patched copy at the copy
+point_design_files = python3 -c 'import json, sys; \
 	  root = sys.argv[1]; \
 	  prefix = lambda paths: [root + "/" + path for path in paths]; \
 	  [json.dump(d, open(root + "/" + name, "w"), indent=2) for name in sys.argv[2:] \
@@ -369,7 +388,7 @@ $(ECO)/src/design.json: $(call src,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -t
 	   if not d.update(files=prefix(d["files"]), model=root + "/" + d["model"], \
 	     bench=dict(d["bench"], files=prefix(d["bench"]["files"])), \
 	     flow=dict(d["flow"], sdc=prefix(d["flow"]["sdc"])))]' \
-	  $(ECO)/src design.json designs/$(PARTITION).json
+	  $(1) design.json designs/$(PARTITION).json
 
 # The release's lists of spare cells, committed under runs/spares with flow/spares.tcl as their
 # generator. The rule copies the lists on hand and rebuilds nothing.
@@ -433,11 +452,12 @@ start-checksums:
 SPEF_COMPARE = $(CHECKS)/spef_compare
 SPEF_TOLERANCE := 0.002
 SIGNOFF_SUFFIX := tapeout
+TOP_SIGNOFF_SUFFIX ?= $(SIGNOFF_SUFFIX)
 SIGNOFF_CORNER_NAMES := slow=slow_1p08V_125C typical=typ_1p20V_25C fast=fast_1p32V_m40C
 
 # $(call spef_compare,LEVEL,BUILD,CORNER,SIGNOFF_CORNER,FLOW_SPEF)
 spef_compare = python3 scripts/spef_compare.py --flow $(or $(5),$(2)/spef/$(1)_$(3).spef) \
-	--signoff $(BUILD)/signoff/$(1)_$(SIGNOFF_SUFFIX)/parasitics/$(4).spef \
+	--signoff $(BUILD)/signoff/$(1)_$(if $(filter $(TOP),$(1)),$(TOP_SIGNOFF_SUFFIX),$(SIGNOFF_SUFFIX))/parasitics/$(4).spef \
 	--label $(1)_$(3) --tolerance $(SPEF_TOLERANCE)
 
 spef-compare: $(call spefs,$(P),$(PARTITION)) $(call spefs,$(T),$(TOP))
@@ -552,6 +572,61 @@ tapeout-pictures:
 topmetal2-picture: $(T)/6_final.gds
 	klayout -zz -r scripts/topmetal2_picture.py -rd gds=$(T)/6_final.gds \
 	  -rd out=doc/images/topmetal2_partition_corner.png -rd window=150,0,650,300
+
+# Release 1.4, the RTL mends of eco/release14/ on release 1.2's sources. The mends leave the
+# partition as it is, so release 1.3's partition stays. The top is laid out again from its
+# synthesis, and then gets its spares and the tape-out stage as in releases 1.2 and 1.3, and a
+# slew repair by the hand-off's extraction, each step in a folder of its own.
+R14 := $(BUILD)/release14
+R14_PATCHES := $(sort $(wildcard eco/release14/*.patch))
+R14_PARTITION = STAGE=tapeout SRC=$(R14)/src P=$(TAPEOUT)/$(PARTITION) P_START=$(ECO)/$(PARTITION)
+R14_RUN_VARIABLES = $(R14_PARTITION) TOP_STAGE=run T=$(R14)/run/$(TOP) T_START=
+R14_SPARES_VARIABLES = $(R14_PARTITION) TOP_STAGE=spares T=$(R14)/spares/$(TOP) T_START=$(R14)/run/$(TOP)
+R14_TAPEOUT_VARIABLES = $(R14_PARTITION) TOP_STAGE=tapeout T=$(R14)/tapeout/$(TOP) T_START=$(R14)/spares/$(TOP)
+R14_VARIABLES = $(R14_PARTITION) TOP_STAGE=slew T=$(R14)/$(TOP) T_START=$(R14)/tapeout/$(TOP) LEF_ADDED= \
+	HANDOFF=$(R14)/handoff CHECKS=$(R14)/checks BENCH=$(R14)/bench PICTURES=$(R14)/pictures \
+	TOP_SIGNOFF_SUFFIX=release14
+
+.PHONY: release14 release14-src release14-checks release14-pictures
+release14: tapeout release14-src
+	$(MAKE) $(R14_RUN_VARIABLES) top
+	$(MAKE) $(R14_SPARES_VARIABLES) top
+	$(MAKE) $(R14_TAPEOUT_VARIABLES) top
+	$(MAKE) $(R14_VARIABLES) top handoff
+
+release14-src: $(R14)/src/design.json
+
+$(R14)/src/design.json: $(call src,$(ECO_PATCHES) $(R14_PATCHES) $(shell find $(ECO_SOURCES) -type f ! -name '*.pyc'))
+	rm -rf $(R14)/src && mkdir -p $(R14)/src
+	cp -r $(ECO_SOURCES) $(R14)/src/
+	find $(R14)/src -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES) $(R14_PATCHES); do \
+	  echo "release 1.4: applying $$patch"; patch -d $(R14)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(call point_design_files,$(R14)/src)
+
+# Checks of release 1.4's layouts, with the power of their sign-off runs. The top's abstract is
+# compared with release 1.3's, and the coupling check must fail on release 1.2's top.
+R14_POWER = FLAT_IR_TOP_POWER=$(BUILD)/signoff/$(TOP)_release14/power/instances.tsv \
+	FLAT_IR_PARTITION_POWER=$(BUILD)/signoff/$(PARTITION)_tapeout/power/instances.tsv
+
+release14-checks:
+	@status=0; \
+	$(MAKE) start-checksums || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) P_START=$(TAPEOUT)/$(PARTITION) T_START=$(TAPEOUT)/$(TOP) lef-compare || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) spef-compare spef-compare-fails || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) T_START=$(ECO)/$(TOP) coupling-check-fails || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) partition-density partition-density-fails || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) notch-density notch-density-fails || status=1; \
+	$(MAKE) $(R14_VARIABLES) T_START=$(T) lef-compare-fails || status=1; \
+	$(MAKE) $(R14_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) $(R14_POWER) checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) $(R14_VARIABLES) fill-timing || status=1; \
+	exit $$status
+
+# The README's pictures and IR maps of release 1.4's layouts
+release14-pictures:
+	$(MAKE) $(R14_VARIABLES) $(R14_POWER) readme-picture ir-maps topmetal2-picture
 
 $(T)/floorplan.png: $(T)/1_floorplan.odb $(call src,flow/image.tcl)
 	$(call picture,$(T)/1_floorplan.def,$(call sram_lef,$(FIFO)) $(abspath $(PARTITION_LEF)),$@)
@@ -821,29 +896,32 @@ pin-file-fails: $(T)/synth/synth.v $(PARTITION_LEF)
 	grep -E 'has no line for port $(PIN_FILE_DROPPED)$$' $(PIN_FILE_FAILS)/floorplan.log
 
 # Continuous integration, about 15 minutes on 15 cores
-# The bench, model and four-state runs are those of the release, on the ECO's sources; the flow
-# through placement runs on the frozen sources, which rebuild the ECO's start.
-ci: tools-check eco-src
-	$(MAKE) $(ECO_VARIABLES) model
-	signoff run signoff/$(TOP)_tapeout.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
+# The bench, model and four-state runs are those of the release, on release 1.4's sources for
+# the top and release 1.2's for the partition; the flow through placement runs on the frozen
+# sources, which rebuild the first start.
+ci: tools-check eco-src release14-src
+	$(MAKE) SRC=$(R14)/src CHECKS=$(R14)/checks model
+	signoff run signoff/$(TOP)_release14.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-$(TOP)
 	signoff run signoff/$(PARTITION)_tapeout.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
 	$(MAKE) place-partition equivalence-partition check-floorplan-partition early-partition
 	$(MAKE) place-top check-floorplan-top early-top geometry-top-place
-	$(MAKE) $(ECO_VARIABLES) xprop
+	$(MAKE) SRC=$(R14)/src CHECKS=$(R14)/checks xprop
 
 # Sign-off of every level from a clean build, then the project's own checks
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-# The release is the tape-out ECO: its configurations sign off the layouts that it builds.
-# Those of the earlier releases (signoff/*_eco.toml for 1.2, signoff/$(PARTITION).toml and
-# signoff/$(TOP).toml for 1.1) judge the layouts that it starts from.
+# The release is 1.4: release 1.3's partition (signoff/$(PARTITION)_tapeout.toml) and release
+# 1.4's top (signoff/$(TOP)_release14.toml). The configurations of the earlier releases
+# (signoff/$(TOP)_tapeout.toml for 1.3, signoff/*_eco.toml for 1.2, signoff/$(PARTITION).toml and
+# signoff/$(TOP).toml for 1.1) judge the layouts that they built. The partition runs first,
+# since the top reads its report.
 signoff: all
 	@status=0; \
 	signoff run signoff/$(PARTITION)_tapeout.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_tapeout.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) tapeout-checks || status=1; \
+	signoff run signoff/$(TOP)_release14.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) release14-checks || status=1; \
 	exit $$status
 
 # The top's DRC with the kit's extra rules too, on the layout as built. The release bars leave
@@ -852,11 +930,11 @@ signoff: all
 # up to 37 GB, so run it alone on the machine.
 DRC_EXTRA := $(BUILD)/signoff/drc-extra
 
-drc-extra: tapeout
+drc-extra: release14
 	mkdir -p $(DRC_EXTRA)-config
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP)_tapeout.toml > $(DRC_EXTRA)-config/$(TOP).toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP)_release14.toml > $(DRC_EXTRA)-config/$(TOP).toml
 	grep -qx 'extra_rules = true' $(DRC_EXTRA)-config/$(TOP).toml
 	signoff run $(DRC_EXTRA)-config/$(TOP).toml --only drc -j $(SIGNOFF_CORES) --out $(DRC_EXTRA)
 
 clean:
-	rm -rf $(P) $(T) $(BENCH) $(ECO) $(TAPEOUT)
+	rm -rf $(P) $(T) $(BENCH) $(ECO) $(TAPEOUT) $(R14)

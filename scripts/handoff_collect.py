@@ -51,7 +51,8 @@ def table(header, rows):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True, type=Path)
-parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "BUILD", "FINISH"))
+parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "BUILD", "FINISH"),
+                    help="FINISH is the script of the stage that wrote 6_final, or SCRIPT:LOG with its own log")
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--layout-inputs", nargs="+", required=True)
@@ -75,9 +76,11 @@ entries = []
 for name, build, finish in options.level:
     build = shown(build)
     views = build / "views"
-    gds_script, gds_log = options.gds or (finish, options.final_log)
+    finish, _, final_log = finish.partition(":")
+    final_log = final_log or options.final_log
+    gds_script, gds_log = options.gds or (finish, final_log)
     entries.append((f"{name}.gds", build / "6_final.gds", gds_script, build / gds_log, layout_inputs))
-    entries.append((f"{name}.v", build / "6_final.v", finish, build / options.final_log, layout_inputs))
+    entries.append((f"{name}.v", build / "6_final.v", finish, build / final_log, layout_inputs))
     entries.append((f"{name}.lef", views / f"{name}.lef", "flow/views.tcl", build / "views_slow.log", layout_inputs))
     for corner in options.corners:
         entries.append((f"{name}_{corner}.lib", views / f"{name}_{corner}.lib", "flow/views.tcl",
