@@ -646,3 +646,89 @@ run that settles it.
        its group's repair carry one word whole. No RTL change.
      - Sign-off mutants, control 18 of 20, and the mutant by hand in a
        scratch copy, which fails at all twelve points (record 24).
+
+Findings of release 1.4
+=======================
+
+Release 1.4 mends four faults of release 1.3 at the ports, each shown by a
+case that a bench run now plays (H1 to H3) or a document gives (H4), and two
+of its own layout flow (H5, H6). The partition is release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A channel is disabled in the few cycles after the mapper's first
+       beat is accepted, before the partition takes the ADU, or while the
+       ADU waits at the partition's input behind a repair that a full
+       egress holds. The framer applied the enable at the mapper's packet
+       boundary and the partition again at its own ADU boundary, so the
+       partition never took the packet that the framer had begun,
+       ``ingC_tready`` stayed 0 with the mapper at beat 2, and a BIST run
+       waited for the drain until a core reset.
+     - High
+     - The framer alone applies the enable. The top ties each partition's
+       ``cfg_enable`` to 1, so the partition takes every ADU that the
+       framer has begun.
+     - Bench run ``BENCH_DISABLE``: the write swept against the packet
+       start, and the held egress with ``CTRL``, ``presetn`` and the BIST
+       procedure.
+   * - H2
+     - ``presetn`` falls as the core captures a configuration bundle, or a
+       core reset as ``pclk`` takes a counter snapshot, or ``trst_n`` as
+       the core takes the TAP's pass choice. The sending side's registers
+       were reset at once while the other side loaded them, so with real
+       path delays some bits took the written value and some the reset
+       value, and a channel could send an SSRC or payload type that was
+       never written.
+     - High
+     - The 638 registers that hold a word for another clock have no reset.
+       Each is loaded only when its transfer starts, so a capture sees old,
+       stable data.
+     - Bench run ``BENCH_CROSSINGS``: each held word must keep its value
+       over the whole period before each capture edge, with each reset
+       swept across the transfers.
+   * - H3
+     - A run starts through APB while a tester polls ``MBIST_STATUS``. The
+       start cleared done, pass and the flags in one cycle, and the bits
+       cross to ``tck`` one by one, so a capture could read done with pass
+       0 and no flag.
+     - Medium
+     - Done falls at once, and pass and the flags keep the last run's
+       values for 48 more ``core_clk`` cycles (over four ``tck`` periods).
+     - Bench run ``BENCH_BIST_STATUS``: pass and the flags never change
+       within 48 cycles of a change of done.
+   * - H4
+     - The integration notes gave release 1.1's ``core_clk`` insertion,
+       skew and mean for the integrator to balance to.
+     - Low
+     - The figures, the balancing sentence and the reference pins come from
+       the flat timing of release 1.4's layout.
+     - ``make flat-timing`` on release 1.4 (record 26).
+   * - H5
+     - The new top's layout stages timed a 2.9 mm net on the router's own
+       extraction, which reads a tenth of the kit's via resistance. Sign-off
+       read a slew of 2.89 ns at one pin against its 2.51 ns limit.
+     - Medium
+     - A scripted stage after the tape-out stage (``flow/slew_eco.tcl``)
+       reads the hand-off's extraction, buffers each pin over its limit
+       along the line from its driver, and routes the touched nets again.
+     - Sign-off electrical and own flat timing on release 1.4 (record 26).
+   * - H6
+     - On the new top the router's coupling analysis flagged 20 FIFO SRAM
+       inputs, and the repair's list, which compares slews with the aim
+       rounded to the picosecond, held 19. One input stood at 0.35737 ns
+       against the printed 0.357 ns, and the stage stopped on the count.
+     - Low
+     - Where the rounded list falls short of the warning's count, inputs
+       less than half a picosecond over the aim join it, and the count must
+       then match. A list that matches at once is taken as before.
+     - The tape-out stage of release 1.4 (20 inputs buffered, none flagged
+       after in a fresh session) and release 1.3's stage rebuilt
+       unchanged (record 26).

@@ -834,10 +834,12 @@ Run
 The core accepts a start only when every channel is disabled and no run is
 busy. Otherwise it drops the start without an error response, and
 ``STATUS[2]`` stays 0. An accepted start sets
-busy and clears done, pass and the failure flags. The run then waits until
-the ingress and egress paths have drained (no packet in any framer,
-partition, queue or on ``eg_*``), so it cannot start while the MAC holds
-``eg_tready`` low in mid-packet. Each pass takes 5,120 operations on the
+busy and clears done. Pass and the failure flags keep the last run's values
+for 48 more ``core_clk`` cycles and are then cleared, so that a TAP capture
+that shows done shows the pass and failure flags of the run that set it. The
+run then waits until the ingress and egress paths have drained (no packet in
+any framer, partition, queue or on ``eg_*``), so it cannot start while the MAC
+holds ``eg_tready`` low in mid-packet. Each pass takes 5,120 operations on the
 banks (10 operations on 512 addresses) and 2,560 on the FIFO, and ends at
 most 5,200 ``core_clk`` cycles after it starts, so a run with both passes
 ends within 10,400 cycles of the drain. At the end the core clears every
@@ -922,8 +924,12 @@ Test-Logic-Reset during ``trst_n``.
 Each reset is asserted asynchronously. ``core_rst_n`` and ``presetn`` are
 released through a two-flop synchronizer on their clock, which
 ``test_mode`` bypasses, and ``trst_n`` resets the TAP directly. All flops are
-cleared while their reset is asserted. The SRAM contents are not cleared, but
-no packet ever uses a word written before a reset.
+cleared while their reset is asserted, except those that hold a word for
+another clock: the configuration bundle and the counter select on ``pclk``,
+the counter and BIST snapshot on ``core_clk`` and the functional-pass choice
+on ``tck``. These keep their value, so that a reset of the sending side never
+changes a word while the other side takes it. The SRAM contents are not
+cleared, but no packet ever uses a word written before a reset.
 
 Effect of each reset
 --------------------
@@ -951,7 +957,9 @@ Effect of each reset
    * - Core state
      - Windows, queues, framers, counters, ESIs, repair keys, RTP counters
        and BIST cleared. A BIST run is abandoned.
-     - Keeps the configuration it holds until the resent one arrives.
+     - Keeps the configuration it holds until the resent one arrives. A
+       transfer that meets the reset delivers its bundle whole or not at
+       all.
      - Unchanged. A BIST run goes on.
    * - APB
      - ``ID`` and ``STATUS`` answer. Every other register ends with
@@ -1123,7 +1131,8 @@ Ports
    * - ``cfg_enable``
      - in
      - 1
-     - Channel enabled.
+     - Channel enabled. The top ties it to 1, since its ingress framer
+       applies the channel's enable at the mapper's packet boundary.
    * - ``mbist_en``
      - in
      - 1

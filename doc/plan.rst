@@ -848,6 +848,62 @@ Frozen tables
        joined and fill cells become decap cells. No cell of release 1.2
        moves, changes size or goes.
 
+Release 1.4 as a new run of the top
+===================================
+
+Release 1.4 mends four faults of release 1.3 at the ports, all in the top's
+RTL (Design review, Findings of release 1.4). The partition's RTL, layout,
+views and sign-off are release 1.3's.
+
+- The ingress framer alone applies a channel's enable, at the mapper's packet
+  boundary, and the top ties each partition's ``cfg_enable`` to 1. The
+  partition applied the enable again at its own ADU boundary, which lags the
+  mapper's by the framer's buffer and any ingress hold, so a disable between
+  the two left a packet that the framer had begun and the partition would not
+  take.
+- The registers that hold a word for another clock have no reset: the
+  configuration bundle and the counter select on ``pclk``, the counter and
+  BIST snapshot on ``core_clk``, and the functional-pass choice on ``tck``.
+  A reset of the sending side as the other side loaded the word could change
+  some of its bits and not others. Each is loaded only when a transfer
+  starts, before the other side can take it.
+- An accepted BIST start drops done at once and keeps the last run's pass
+  and failure flags in the status for 48 more ``core_clk`` cycles, as the end
+  of a run sets pass 48 cycles before done. The status crosses to ``tck`` bit
+  by bit, so a capture that showed done could otherwise show a pass or flags
+  of the new run.
+
+The synthesis maps a register without a reset to a flop whose reset pin is
+tied high, and renames it, so the second change renames 638 registers of the
+routed top, and the 40 that reset to 1, which were held inverted, change
+polarity too. The ECO's patch generator stops on a
+register that is gone from the new netlist, and a patch that kept the old
+flops would leave them in the scan chains beside the new ones. The top is
+therefore laid out again from its synthesis with the same scripts, pins,
+outline and floorplan, against release 1.3's partition (``make release14``).
+Its spares follow with ``flow/eco.tcl`` and an empty functional patch, and
+then the tape-out stage of release 1.3 with ``flow/tapeout.tcl``: the SRAM
+input repair, the decap swap, the TopMetal2 straps and the fill. Each step
+has its folder under ``build/release14``. The top's abstract is held to
+release 1.3's (``make lef-compare``), and ``runs/start.sha256`` holds the
+partition to release 1.3's DEF.
+
+The layout stages time on the router's extraction, which reads a tenth of
+the kit's via resistance, so a long net can pass them and break its slew
+limit at sign-off. A last stage (``flow/slew_eco.tcl``) therefore reads the
+hand-off's extraction of the tape-out stage's layout, buffers each pin over
+its slew limit along the line from its driver, one ``sg13g2_buf_16`` for
+each 1.4 mm, legalizes the buffers with every other cell locked, and routes
+the touched nets again at twice the width and spacing, since a net between
+the strip and the band must cross the partition column through a channel
+where no buffer can stand. On release 1.4 it found one such pin. The stage
+stops if a cell of its start moved, changed size or went.
+
+Sign-off of the top is ``signoff/lanier_fec_release14.toml``. Its
+``[frozen]`` table starts from the layout with the spares, as release 1.3's
+started from release 1.2's, and keeps the same items: the tape-out and slew
+stages add cells and leave every cell of the start in place.
+
 Sizes and margins
 =================
 
