@@ -391,12 +391,13 @@ point_design_files = python3 -c 'import json, sys; \
 	  $(1) design.json designs/$(PARTITION).json
 
 # The release's lists of spare cells, committed under runs/spares with flow/spares.tcl as their
-# generator. The rule copies the lists on hand and rebuilds nothing.
+# generator: the partition's from release 1.2, which releases 1.3 and 1.4 keep, and the top's
+# from release 1.4's spares step. The rule copies the lists on hand and rebuilds nothing.
 .PHONY: spare-reports
 spare-reports:
 	mkdir -p runs/spares
 	cp $(ECO)/$(PARTITION)/spares.txt runs/spares/$(PARTITION).txt
-	cp $(ECO)/$(TOP)/spares.txt runs/spares/$(TOP).txt
+	cp $(BUILD)/release14/spares/$(TOP)/spares.txt runs/spares/$(TOP).txt
 
 # Abstracts of the ECO against those of its start: pins, shapes, size and obstructions stay,
 # and only the listed pins are new
