@@ -84,6 +84,23 @@ lanier_fec_eco,setup_slack_ns,0.973737
 lanier_fec_eco,synth_cells,31774
 lanier_fec_eco,timed_endpoints,67836
 lanier_fec_eco,wire_length_um,6.03343e+06
+lanier_fec_release14,bench_channel_mbps,1500
+lanier_fec_release14,bench_first_word_cycles,8
+lanier_fec_release14,bench_sustained_end_ns,957525
+lanier_fec_release14,bench_sustained_start_ns,106525
+lanier_fec_release14,cell_area_um2,902517
+lanier_fec_release14,core_area_um2,1.9081e+07
+lanier_fec_release14,die_area_um2,1.98913e+07
+lanier_fec_release14,excepted_endpoints,17932
+lanier_fec_release14,exceptions,18
+lanier_fec_release14,hold_slack_ns,0.139478
+lanier_fec_release14,max_delays_ns,178.51
+lanier_fec_release14,period_ns,8.51
+lanier_fec_release14,power_mw,192.661
+lanier_fec_release14,setup_slack_ns,1.51512
+lanier_fec_release14,synth_cells,31947
+lanier_fec_release14,timed_endpoints,65964
+lanier_fec_release14,wire_length_um,6.20442e+06
 lanier_fec_tapeout,bench_channel_mbps,1500
 lanier_fec_tapeout,bench_first_word_cycles,8
 lanier_fec_tapeout,bench_sustained_end_ns,957525
