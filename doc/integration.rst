@@ -11,29 +11,32 @@ of its neighbours and what was measured on the layout. The ports, registers
 and protocols are specified in Lanier-FEC interfaces, and the reasons for the
 floorplan and the budgets are in the Lanier-FEC plan.
 
-This page describes release 1.3, an ECO on the layouts of release 1.2 that
-readies the hand-off for tape-out. Its GDS carry density fill, its
-parasitics and the timing views written from them agree with sign-off's, and
-the egress FIFO's SRAM address inputs have a buffer beside each pin. The RTL,
-the pins, the outline and the abstract of the top are those of release 1.2,
-which added the TDO output enable ``tdo_oe``, a new revision in ``ID`` and
-the IDCODE, and spare cells on release 1.1's layouts. Every cell of release
-1.2 keeps its place and size.
+This page describes release 1.4. Its top is laid out again from the RTL of
+release 1.2 with four mends at the ports (Lanier-FEC plan, Release 1.4 as a
+new run of the top), and its partition is release 1.3's. The top's layout
+then gets release 1.3's tape-out stage: the egress FIFO's SRAM address inputs
+that switching neighbours could slow get a buffer beside the pin, the
+TopMetal2 straps fall at one offset over every partition, and the GDS
+carries density fill. A last stage buffers the one net that the hand-off's
+extraction found over its slew limit. The pins, the outline and the abstract
+of the top are those of releases 1.2 and 1.3, and the parasitics and the
+timing views agree with sign-off's.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-it comes from the release runs of 1.3 (records 22 and 23, which built the
-same DEFs; the second's top stream adds its prBoundary). The figures will change
+it comes from the release runs of 1.4 (record 26). The figures will change
 with a new layout, so each sits in a table of its own.
 
 Hand-off
 ========
 
-``make`` collects both levels of release 1.3 into ``build/tapeout/handoff``.
+``make`` collects both levels of release 1.4 into ``build/release14/handoff``.
 It reads the layouts where ``make`` built them and rebuilds nothing that
 ``make`` would not. The ``MANIFEST`` names ``flow/fill.py`` and its log as
-the source of each level's GDS, and ``flow/tapeout.tcl`` and its log as that
-of each netlist. ``build/eco/handoff`` and ``build/handoff`` hold release
-1.2's and 1.1's views, rebuilt as the starts of the ECOs.
+the source of each level's GDS, and as that of each netlist
+``flow/tapeout.tcl`` for the partition and ``flow/slew_eco.tcl`` for the top,
+with their logs. ``build/tapeout/handoff``, ``build/eco/handoff`` and
+``build/handoff`` hold release 1.3's, 1.2's and 1.1's views, rebuilt as the
+starts of the partition's ECOs and as references.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +75,9 @@ read a quarter to a third of sign-off's Elmore delay at the median
 (Lanier-FEC plan, Parasitics and corners).
 
 The top's finish stage repairs slew, load and hold against the router's own
-extraction. Release 1.3 then puts a buffer beside each of 30 SRAM address
-inputs (see `Signal integrity`_).
+extraction. The tape-out stage then puts a buffer beside each of 20 SRAM
+address inputs (see `Signal integrity`_), and the last stage buffers the one
+net that the hand-off's extraction found over its slew limit.
 
 Each Liberty view is written in a session of its own with only its corner
 loaded. With several corners in one session the fast model would take the
@@ -102,28 +106,31 @@ extracted as grounded metal, a bound on what floating fill adds.
      - typical
      - fast
    * - ``func`` and ``mbist``
-     - +0.973 / +0.201
-     - +2.851 / +0.124
-     - +3.633 / +0.061
+     - +0.997 / +0.201
+     - +2.877 / +0.124
+     - +3.620 / +0.061
    * - ``shift``
-     - +4.197 / +0.340
-     - +4.375 / +0.199
-     - +4.478 / +0.109
+     - +4.146 / +0.340
+     - +4.334 / +0.199
+     - +4.447 / +0.109
    * - ``func``, fill as grounded metal
-     - +0.957 / +0.221
+     - +0.976 / +0.221
      -
-     - +3.606 / +0.079
+     - +3.604 / +0.079
 
-These come from the release run of commit 55dff67 (record 23), equal to those
-of commit d7c00cf (record 22), with the logs
-in ``build/tapeout/checks/flat`` and ``build/tapeout/checks/fill_bound``. The
-flat runs found no pin over its slew or load limit; the pin nearest its
-limit was an egress FIFO address pin at 0.352 ns against 0.595 ns at slow.
-The core clock's insertion was 3.435 ns and its skew 0.610 ns at slow.
+These come from ``make flat-timing`` and ``make fill-timing`` on release
+1.4's layouts (record 26), with the logs in ``build/release14/checks/flat``
+and ``build/release14/checks/fill_bound``. The worst setup and hold lie
+inside the partitions. The flat runs found no pin over its slew or load
+limit; the pin nearest its limit was an egress FIFO address pin at 0.350 ns
+against 0.595 ns at slow. With the fill as grounded metal, one pin reads
+3.004 ns against its limit of 2.507 ns at slow: the input of the second
+buffer of the slew stage, whose net crosses the partition column through a
+channel (2.19 ns without the fill, see the README's open items).
 
 Sign-off's figures, which time each level on its own extraction with the
 partition by its Liberty views at the top, are in the README and in the
-release runs (records 22 and 23).
+release runs (record 26).
 
 Outline and placement
 =====================
@@ -176,7 +183,7 @@ The core keeps a margin of 45.6 um along the east and west edges and
 the north and east edges and the notch the top's power grid ends at the edge
 of the core, so no supply metal comes closer to the notch than the margin.
 The project's geometry check found no TopMetal2 within 5 um of the notch
-(record 17).
+(record 26).
 
 .. list-table::
    :header-rows: 1
@@ -321,47 +328,47 @@ included.
      - 8.51 ns
      - 50 ns
      - slow
-     - 3.206
-     - 0.446
-     - 2.917
+     - 3.556
+     - 0.523
+     - 3.114
    * - ``core_clk``
      - 8.51 ns
      - 50 ns
      - fast
-     - 1.402
-     - 0.273
-     - 1.194
+     - 1.787
+     - 0.405
+     - 1.412
    * - ``pclk``
      - 20 ns
      - 50 ns
      - slow / fast
-     - 1.944 / 0.864
-     - 0.216 / 0.099
+     - 1.750 / 0.830
+     - 0.226 / 0.105
      -
    * - ``tck``
      - 100 ns
      - 100 ns
      - slow / fast
-     - 1.173 / 0.565
-     - 0.121 / 0.059
+     - 1.149 / 0.537
+     - 0.125 / 0.057
      -
 
 The ``core_clk`` figures are measured flat over the top and the four
-partitions, 21,185 clock pins with the 48 SRAM clock pins, by
-``make flat-timing`` on each corner's extraction in the release run
-(record 17, reports in ``build/checks/flat/lanier_fec``), and the mean is
-computed from the same report. The specification asks for an insertion of
-5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and ``tck`` figures
-come from the top's own finish report in the same run
-(``build/lanier_fec/reports/6_final.clock.rpt``, ``make top``), which times
-the nominal extraction.
+partitions, 21,191 clock pins with the 48 SRAM clock pins, by
+``make flat-timing`` on each corner's hand-off extraction of release 1.4
+(record 26, reports in ``build/release14/checks/flat/lanier_fec``), and the
+mean is computed from the same report. The specification asks for an
+insertion of 5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and
+``tck`` figures come from the finish report of the top's full-flow step in
+the same build (``build/release14/run/lanier_fec/reports/6_final.clock.rpt``),
+which times the router's extraction. The later steps of release 1.4 leave
+every clock tree as it is.
 
 Balance the MAC's ``core_clk`` tree to the mean, so that the registers on
-the egress stream see the clock 2.92 ns after the block's ``core_clk`` pin at
-the slow corner and 1.19 ns after it at the fast one. The egress port budgets
-count from that mean, so any difference between the two trees comes off the
-3.0 ns budget on one side and off hold on the other. Do the same for the
-mappers on the ingress ports.
+the egress stream see the clock 3.11 ns after the block's ``core_clk`` pin at
+the slow corner and 1.41 ns after it at the fast one. Any difference between
+the two trees comes off the 3.0 ns egress budget on one side and off hold on
+the other. Do the same for the mappers on the ingress ports.
 
 Port timing
 ===========
@@ -371,10 +378,18 @@ clock edge at the block's mean register arrival to the pin for an input,
 and from the pin to the capturing edge for an output. Every port has a
 minimum delay of 0 ns, so an input must stay stable until the clock edge,
 and an output may change from the edge on, which leaves hold on your side to
-your own clock and wire delays. The budgets apply at every corner. In the hand-off SDC each one is written with
-a reference pin: ``g_channel[2].u_ingress_framer.stall_limit[12]`` for
-``core_clk``, ``u_apb_regs.reg_source_pt[21]`` for ``pclk`` and
-``u_jtag_tap.dr_shift[10]`` for ``tck``.
+your own clock and wire delays. The budgets apply at every corner.
+
+Two ``core_clk`` registers sit at the flat mean at both corners:
+``u_egress_fifo.write_data[43]`` (3.111 ns at slow, 1.394 ns at fast) and
+``u_egress_merge.tag_channel[1]`` (3.098 ns and 1.392 ns), both in the egress
+corner. In the hand-off SDC each budget is written with the reference pin
+that the constraints choose at the mean arrival in the top's own session,
+where each partition is its timing view: the clock pin of FIFO slice 2's SRAM
+(``u_egress_fifo.g_slice[2].u_ram.u_macro/A_CLK``) for ``core_clk``, which
+sits 0.087 ns after the flat mean at slow (3.201 ns) and 0.019 ns after it
+at fast (1.431 ns), ``u_cfg_sync.u_loaded_sync.meta`` for ``pclk`` and
+``u_jtag_tap.u_status_sync.meta[13]`` for ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -483,14 +498,13 @@ sources.
      - 763.80, 1,761.72, 2,759.64, 3,757.56, 4,755.48
 
 The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
-1.25 times the power of the virus workload. The block draws 192.2 mW over the
-sustained virus window (sign-off power of the release run, record 17, each
-partition counted with its own run's 31.79 mW), so at 1.25 times that each
-rail carries about 200 mA through the taps. The flat IR run over both
-levels (``make flat-ir``, record 25, on the re-laid TopMetal2 straps) fed
-the grid at the taps alone and found
-the drops below. What is left of the 2% is yours for the chip grid
-between the supply and the taps, which also feeds the MAC.
+1.25 times the power of the virus workload. The block draws 192.66 mW over
+the sustained virus window (sign-off power of release 1.4, record 26, each
+partition counted with its own run's 31.83 mW), so at 1.25 times that each
+rail carries about 200 mA through the taps. The flat IR run over both levels
+(``make flat-ir``, record 26) fed the grid at the taps alone and found the
+drops below. What is left of the 2% is yours for the chip grid between the
+supply and the taps, which also feeds the MAC.
 
 .. list-table::
    :header-rows: 1
@@ -501,31 +515,31 @@ between the supply and the taps, which also feeds the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.541% (6.49 mV)
+     - 0.573% (6.87 mV)
      - 2% (24 mV)
-     - 1.459% (17.51 mV)
+     - 1.427% (17.13 mV)
    * - ``VSS``
-     - 0.545% (6.55 mV)
+     - 0.563% (6.76 mV)
      - 2% (24 mV)
-     - 1.455% (17.45 mV)
+     - 1.437% (17.24 mV)
 
-The worst drop of both rails lies in the egress corner under the notch,
-3.3 mm (``VDD``, at a repair buffer) and 3.6 mm (``VSS``, at a ``core_clk``
-leaf buffer) from the west edge. Release 1.3's straps, 10 um every 26.14 um
-against 19.5 um every 30 um before, carry the current over the column on
-about half the TopMetal2, so the drops are about half as large again as
-release 1.2's (0.368% and 0.358%, record 23). The grid carries extra straps beside the top's
-strongest clock buffers: a ``VDD`` strap at the rail ends of the strip,
+The worst drop of both rails lies in the egress corner under the notch, at
+``core_clk`` leaf buffers 3.4 mm (``VDD``) and 2.7 mm (``VSS``) from the west
+edge. The straps, 10 um every 26.14 um, carry the current over the column
+at one offset over every partition. The grid carries extra straps beside the
+top's strongest clock buffers: a ``VDD`` strap at the rail ends of the strip,
 ``VSS`` straps around the strip's clock feed and a second strap pair along
 the column's east side. The clock-tree stage sets each of the top's clock
 buffers over the nearest TopMetal1 strap pair, within two strap pitches, that
 has no other clock buffer within 10 um along it. The hot-spot check of the
-same run found no tile more than 0.75 mV over its surroundings on either rail.
-The block's planned shares, 0.625% inside each partition and
-1.375% in the top at 1.25 times the virus, add up to the whole 2%, but the
-drops measured there on ``VDD`` (0.141% inside the worst partition, and in the
-top 0.427% at the partitions' pins and 0.541% at its own cells, record 25)
-leave most of it free.
+same run found two ``VDD`` tiles of 20 um more than 0.75 mV over their
+surroundings, by 0.04 and 0.01 mV: the leaf buffer of the worst drop, and a
+tile in the strip at (230, 2550) um at 1.77 mV. None on ``VSS``. The block's
+planned shares, 0.625% inside each partition and 1.375% in the top at 1.25
+times the virus, add up to the whole 2%, but the drops measured there on
+``VDD`` (0.141% inside the worst partition, and in the top 0.427% at the
+partitions' pins and 0.573% at its own cells, record 26) leave most of it
+free.
 
 Test
 ====
@@ -535,10 +549,11 @@ Scan
 
 Scan uses mux flops in nine chains. Chains 0 to 7 shift on ``core_clk`` and
 chain 8 on ``pclk``. Each of chains 0 to 7 passes two chains of one partition
-first and then 732 flops of the top, and chain 8 holds the 1,301 ``pclk``
-flops of the top. The TAP's flops are not scanned. The order of every chain
-is in ``build/lanier_fec/scan_chains.txt`` and
-``build/fec_channel/scan_chains.txt``, written when each level is placed.
+first and then 731 to 733 flops of the top, and chain 8 holds the 1,301
+``pclk`` flops of the top. The TAP's flops are not scanned. The order of
+every chain is in ``build/release14/lanier_fec/scan_chains.txt`` and
+``build/tapeout/fec_channel/scan_chains.txt``, copied from the placement of
+each level.
 
 .. list-table::
    :header-rows: 1
@@ -552,43 +567,43 @@ is in ``build/lanier_fec/scan_chains.txt`` and
    * - 0
      - ``core_clk``
      - ``u_channel0`` 0 and 1 (955, 955)
-     - 732
-     - 2,642
+     - 733
+     - 2,643
    * - 1
      - ``core_clk``
      - ``u_channel0`` 2 and 3 (955, 954)
-     - 732
-     - 2,641
+     - 733
+     - 2,642
    * - 2
      - ``core_clk``
      - ``u_channel1`` 0 and 1
-     - 732
-     - 2,642
+     - 733
+     - 2,643
    * - 3
      - ``core_clk``
      - ``u_channel1`` 2 and 3
-     - 732
-     - 2,641
+     - 731
+     - 2,640
    * - 4
      - ``core_clk``
      - ``u_channel2`` 0 and 1
-     - 732
-     - 2,642
+     - 733
+     - 2,643
    * - 5
      - ``core_clk``
      - ``u_channel2`` 2 and 3
-     - 732
-     - 2,641
+     - 733
+     - 2,642
    * - 6
      - ``core_clk``
      - ``u_channel3`` 0 and 1
-     - 732
-     - 2,642
+     - 733
+     - 2,643
    * - 7
      - ``core_clk``
      - ``u_channel3`` 2 and 3
-     - 732
-     - 2,641
+     - 733
+     - 2,642
    * - 8
      - ``pclk``
      - none
@@ -598,9 +613,9 @@ is in ``build/lanier_fec/scan_chains.txt`` and
 Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Hold
 ``test_mode`` at 1 for the whole scan test. It opens every clock gate, keeps
 every SRAM disabled and bypasses the reset synchronizers. Shift with
-``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,642 cycles
+``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,643 cycles
 to load the longest chain. The scan shift check on the final netlists
-(``make scan-check CHECK_STAGE=6_final``, record 17) shifted a marker through
+(``make scan-check CHECK_STAGE=6_final``, record 26) shifted a marker through
 all nine top chains and the four partition chains at these lengths.
 
 Memory BIST
@@ -699,34 +714,35 @@ clock's tree and the reset to its domain's reset, or to 1 from a spare
 inverter whose input stays tied low. The Lanier-FEC plan, section Spare
 cells, gives the flow of such a change.
 
-Release 1.3 uses one spare of the top, ``spare_g38_buf_0``, as the buffer
-of FIFO slice 1's ``B_ADDR[7]``. The lists in ``runs/spares`` are release
-1.2's.
+Release 1.4's tape-out stage uses one spare of the top, ``spare_g38_buf_0``,
+as the buffer of FIFO slice 1's ``B_ADDR[2]``. The lists in ``runs/spares``
+are the partition's of release 1.2, which releases 1.3 and 1.4 keep, and the
+top's of release 1.4.
 
 Signal integrity
 ================
 
 The layout flow's repair analysis estimates where switching neighbours
 could push an input of a block over its slew limit, or flip a net ahead of a
-set or reset pin. It flagged 30 address inputs of the egress FIFO's SRAMs in
-release 1.2, at 0.36 to 0.48 ns against an aim of 0.357 ns. Their slow edges
-came from weak drivers, so each now has a buffer beside its pin, and the
-analysis, run again on the final layout in a session of its own, flags no
-input of a block.
+set or reset pin. On release 1.4's new layout it flagged 20 address inputs
+of the egress FIFO's SRAMs, at 0.357 to 0.505 ns against an aim of 0.357 ns
+(30 in release 1.2's). Their slow edges come from weak drivers, so each has a
+buffer beside its pin, and the analysis, run again on the final layout in a
+session of its own, flags no input of a block.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Analysis
-     - State in release 1.3
+     - State in release 1.4
    * - Inputs of the SRAMs and partitions against their slew limit with
        switching neighbours
-     - None flagged. The 30 repaired pins read 0.08 to 0.15 ns at slow on
-       the layout flow's extraction.
+     - None flagged after the repair of 20 pins (record 26).
    * - Nets ahead of set or reset pins that neighbours could flip
-     - 7 flagged, the worst ``net58505``, which could move by 0.77 of the
-       supply. Not repaired (also in releases 1.1 and 1.2).
+     - 6 flagged on the final layout in the check's own session, the worst
+       ``net56563``, which could move by 0.77 of the supply. Not repaired
+       (7 in releases 1.1 to 1.3).
    * - Coupling delay and noise on timing paths
      - Not analysed. Sign-off and the flat timing read coupling as
        grounded capacitance.
@@ -752,20 +768,21 @@ over a cell and the rows alone left Activ under its minimum.
 The top's TopMetal2 supply straps cross each partition at one offset from
 its origin, 10 um wide every 26.14 um, and the partition fills the 10 um
 bands between them with 10 um squares in its own cell: 28.6% of the
-partition, 67.0% with the straps (record 25). The top's fill keeps off the
+partition, 67.0% with the straps (records 25 and 26). The top's fill keeps off the
 partitions' footprints on every layer. Your chip's fill need not enter the block: the
 abstract blocks every layer over the L. The top's stream carries its L as
 the prBoundary (189/0), so the kit's density deck measures the block over
 the L and not over its bounding box. With decap cells in the top's rows
-every global density passes over the L (Activ 39.73% against 35%, record
-23). The notch is yours: the kit's deck counts the part of an 800 um window
-outside the prBoundary as empty, so the six windows that overlap the notch
-read under their minimum on the block alone; over their part inside the L
-they read 31.5 to 62.4% (``make notch-density``), and your fill of the notch
-decides them in the chip. Fill adds capacitance that the
-extraction of the routed database does not see; ``make fill-timing`` bounds
-it by extracting the fill as grounded metal, and both levels still meet
-setup and hold at the slow and fast corners (records 22 and 23).
+every global density passes over the L (Activ 39.71%, TopMetal2 51.52%, record 26). The
+notch is yours: the kit's deck counts the part of an 800 um window outside
+the prBoundary as empty, so the six windows that overlap the notch read
+under their minimum on the block alone; over their part inside the L they
+read 31.5 to 62.8% (``make notch-density``), and your fill of the notch
+decides them in the chip. Fill adds capacitance that the extraction of the
+routed database does not see; ``make fill-timing`` bounds it by extracting
+the fill as grounded metal, and both levels still meet setup and hold at the
+slow and fast corners, with one pin over its slew limit at slow (record 26,
+see `Hand-off`_).
 
 Known limits
 ============
@@ -791,7 +808,7 @@ Known limits
 * The top's sign-off DRC runs the kit's main rules and its density rules,
   as the release bars do at this size. The extra rules passed once on
   release 1.1's layout (``make drc-extra``, record 16); they have not run to
-  their end on release 1.2's or 1.3's top. On the partition the release
+  their end on release 1.2's, 1.3's or 1.4's top. On the partition the release
   bars leave them out too; a run of its DRC without the bars passed them on
   its first filled stream of record 25, which differs from the released one
   only by three unplaced fill cells that record 25 removed.
@@ -799,10 +816,10 @@ Known limits
   not provided.
 * Coupling is analysed only by the layout flow's estimate (see `Signal
   integrity`_). Coupling delay and noise on timing paths are not analysed,
-  and seven nets ahead of set or reset pins stay flagged.
+  and six nets ahead of set or reset pins stay flagged.
 * The platform's copy of the bank SRAM's Liberty views gives ``A_DOUT`` a
   maximum capacitance of zero. The layout flow reads that copy, while
   sign-off and the flat timing read the kit's, which gives 0.064 pF (Design
   review, section Findings of release 1.1, E6).
 * Sign-off of both levels with the release bars is recorded in the release
-  runs (records 22 and 23). The project's overview gives its result.
+  runs (record 26). The project's overview gives its result.

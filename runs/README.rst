@@ -362,6 +362,24 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 6 windows in each of 6 rules (open rows)
      - n/a
+   * - 26
+     - partition
+     - release 1.3's layouts, rebuilt in an empty build; sign-off with the release bars: SIGNOFF PASS, 31 passed
+     - +0.997
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 468,425
+   * - 26
+     - top
+     - release 1.4: RTL mends, the top laid out again (run, spares, tape-out and slew stages); sign-off with the release bars: running at this commit; drc fails only the notch windows (open rows)
+     - +1.515
+     - 0
+     - +0.139
+     - 0
+     - 6 windows in each of 6 rules (open rows)
+     - 902,517
 
 RTL freeze
 ==========
@@ -388,3 +406,9 @@ constrained,exceptions --record``) on release 1.3's layout (record 24). Its
 figures equal those of the release run of record 23. On the re-laid TopMetal2 straps, a run of
 ``--only power,slack --record`` renewed its power and slack rows (record 25),
 which the top's whole run then met within 2%.
+
+Release 1.4 changes the top's RTL as an ECO too: ``rtl/`` stays frozen, and the change is
+``eco/release14/rtl.patch`` on release 1.2's sources. Its reasons are the rules of Lanier-FEC
+interfaces that release 1.3 broke at the ports (Design review, Findings of release 1.4, H1 to
+H3). The rows of ``lanier_fec_release14`` were written by a run of the eight checks that make
+the recorded figures with ``--record`` on release 1.4's layout (record 26), before its whole run.
