@@ -174,10 +174,37 @@ recording run and the project's checks::
 
     signoff run signoff/lanier_fec_release14.toml -j 6 --release
 
-At this record's first commit it had passed 27 checks, and its DRC had
-failed only the six density windows of each rule that overlap the notch,
-the two rows that ``signoff/pending`` keeps as the tool's; routing, goals,
-levels and record were still running.
+It ended at 18:22, after 13,322 s, with exit status 1; beside the recording
+run and the checks the machine ran out of memory, and two swap files of
+24 GB each, added during the run, kept it going::
+
+    PASS  lvs          11 of 11 items passed, 4820 s
+        note: black boxes, not checked inside: fec_channel (passed in build/signoff/fec_channel_tapeout/report.json)
+    PASS  coverage     3 of 3 items passed, 5030 s
+    PASS  bench        17 of 17 items passed, 5088 s
+    PASS  gatesim      24 of 24 items passed, 6280 s
+    FAIL  drc          3 of 9 items passed, 7468 s
+        fail rule/AFil.g2: 6 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' ... [open: tool: ...]
+        fail rule/M1Fil.h ... rule/M5Fil.h: 6 each ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 8446 s
+    PASS  ir           2 of 2 items passed, 8510 s
+    PASS  routing      6 of 6 items passed, 13288 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL lanier_fec_release14 (not signed off): 31 passed; failed: drc; not applicable: rebuilt, faults
+
+The DRC fails only the six density windows of each rule that overlap the
+notch, the two rows that ``signoff/pending`` keeps as the tool's. Every
+global density passes over the L (Activ 39.71%, TopMetal2 51.52%). The
+figures: setup +1.515 ns at slow and hold +0.139 ns at fast (record 25's
+top: +0.980 ns and +0.162 ns), 192.66 mW, IR drop 0.243% (2.91 mV) against
+the top's 1.1% at the virus power, coverage 99.2% of lines and 99.1% of
+branches, 26 of 30 ``all`` mutants and 19 of 20 ``control`` caught, frozen
+7 of 7 against the layout with the spares (21 cells added, 276 nets
+routed again, none moved, removed or resized), crossings 10 of 10 with the
+new reasons of the held words and the BIST status. ``record`` compared all
+19 figures with the rows of the recording run and passed.
 
 The project's own checks
 ------------------------
@@ -232,6 +259,17 @@ FAIL, 72 of 120 window layers`` judged whole, 30 inputs flagged on release
   fill bound was not run again (``flat-timing-partition`` follows the flat
   run in one make call); its layout is record 25's, where it read +0.976 ns
   and +0.079 ns.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of commit ca7d220, with an empty home folder
+and at a lower priority beside both of the top's sign-off runs::
+
+    PASS  bench        17 of 17 items passed, 744 s
+    PASS  coverage     3 of 3 items passed, 1402 s
+    PASS  mutants      2 of 2 items passed, 1467 s
+    ci: passed in 1647 s
 
 Not run
 -------

@@ -373,7 +373,7 @@ are ideal. A record of each numbered run is in this folder.
      - 468,425
    * - 26
      - top
-     - release 1.4: RTL mends, the top laid out again (run, spares, tape-out and slew stages); sign-off with the release bars: running at this commit; drc fails only the notch windows (open rows)
+     - release 1.4: RTL mends, the top laid out again (run, spares, tape-out and slew stages); sign-off with the release bars: SIGNOFF FAIL, 31 passed; drc fails only the notch windows (open rows); lvs, levels, record pass
      - +1.515
      - 0
      - +0.139

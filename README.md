@@ -23,14 +23,16 @@ topmetal2-picture`): the top's straps in blue, the west feed's fingers ending 25
 column, and the partition's fill squares in orange in every band between the straps, over the
 TopMetal1 in grey.
 
-**Status: release 1.4, commit bd99611 (the last that changes what is built), not signed off.**
+**Status: release 1.4, commit cd948f7 (the last that changes what is built), not signed off.**
 Record 26 (runs in the working build, not a clean clone) mends four faults of release 1.3 at
 the ports, all in the top's RTL, and lays the top out again with release 1.3's partition. The
-partition's sign-off with the release bars ended SIGNOFF PASS. The top's ended not yet: at this commit its whole run with the release bars had passed 27 checks, its DRC failed only the kit's density windows that overlap the notch (the two 'tool:' rows below), and its routing, goals, levels and record checks were still running.
-Two of the project's own checks fail on the new top and stand open below: one pin over its slew
-limit when the fill is extracted as grounded metal, and two IR hot spots 0.01 and 0.04 mV over
-their margin. The top's extra-rules DRC has not run to its end on release 1.3 or 1.4, and no
-clean clone has run the release since record 23.
+partition's sign-off with the release bars ended SIGNOFF PASS. The top's ended SIGNOFF FAIL
+after 3 h 42 min with 31 checks passed: its DRC fails only the kit's density windows that
+overlap the notch, the two 'tool:' rows below, and LVS, levels, record and every other check
+pass. Two of the project's own checks fail on the new top and stand open below: one pin over
+its slew limit when the fill is extracted as grounded metal, and two IR hot spots 0.01 and 0.04
+mV over their margin. The top's extra-rules DRC has not run to its end on release 1.3 or 1.4,
+and no clean clone has run the release since record 23.
 
 Release 1.4's top is a new run of the frozen flow on release 1.4's sources, followed by the
 spares and tape-out stages of releases 1.2 and 1.3 and a slew repair; its partition is release
@@ -91,11 +93,11 @@ kit's SRAM Liberty views.
 | Setup and hold, flat, fill as grounded metal | >= 0 | | +0.976 ns / +0.079 ns; one pin over its slew limit (open) | own `make fill-timing` |
 | Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.573% / 0.563% worst | own flat IR run (VDD / VSS) |
 | IR hot spots on the flat map | none | | 2 on VDD (open), 0 on VSS | own hot-spot listing |
-| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.24% (2.91 mV) | sign-off ir |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.243% (2.91 mV) | sign-off ir |
 | Power over the sustained virus window | | 31.8 mW | 192.66 mW, each partition at its own run's 31.83 mW | sign-off power |
 | Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
-| Coverage, lines and branches | >= 90% | 99.0% / 99.3% | passed (figures to come with the run's end) | sign-off coverage |
+| Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
 | Mutants caught, all and control | >= 26 of 30, 14 of 20 | 26, 18 | 26, 19 | sign-off mutants |
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
@@ -116,7 +118,7 @@ neighbours, density fill of both levels, the hand-off views with their manifest,
 BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, the
 partition's TopMetal2 density, and every sign-off check of both levels but the top's density
 windows over the notch below: the partition signs off with the release bars, and the top's
-LVS, levels and other checks pass (27 checks passed so far).
+LVS, levels and other checks pass (31 checks passed).
 
 Open, with `signoff/pending`:
 
@@ -188,7 +190,7 @@ Known limits that no check covers:
 | Command | What it does |
 |---|---|
 | `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, release 1.3 as an ECO on 1.2 in `build/tapeout/`, then release 1.4's top laid out again in `build/release14/` with release 1.3's partition, with views, fill and hand-off (20 min 45 s on 8 threads to release 1.3 in record 26, and about 42 min more for release 1.4's four steps of the top) |
-| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (746 s in a clean clone of commit 664a54b, with an empty home folder) |
+| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,647 s in a clean clone of commit ca7d220, with an empty home folder, beside the top's sign-off runs) |
 | `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make release14`, `make tapeout`, `make eco` | Release 1.4, 1.3 or 1.2 alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
