@@ -671,16 +671,18 @@ on. It has ``tdo``'s budget of 45 ns against ``tck`` in every mode.
    :widths: 24 22 54
 
    * - Field
-     - Release 1.2
+     - Releases 1.2 to 1.4
      - Coding
    * - IDCODE
      - 0x24C4_6FFF
      - Bits 31 to 28 count the revisions of the RTL: 1 for releases 1.0 and
-       1.1, 2 for 1.2. Part number 0x4C46, manufacturer field 0x7FF.
+       1.1, 2 for 1.2 to 1.4. Part number 0x4C46, manufacturer field 0x7FF.
    * - ``ID`` (APB 0x000)
      - 0x4C46_0102
      - Part number 0x4C46 in [31:16], then the major and minor number of
-       the release that brought the RTL. 1.0 and 1.1 read 0x4C46_0100.
+       the release that brought the RTL revision. 1.0 and 1.1 read
+       0x4C46_0100. Release 1.4's mends keep release 1.2's revision, so
+       its ``ID`` and IDCODE do not tell it from 1.2 or 1.3.
 
 Spare cells
 -----------
