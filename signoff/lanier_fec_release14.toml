@@ -24,7 +24,8 @@ gds = "build/release14/lanier_fec/6_final.gds"
 [frozen]
 start = "build/release14/spares/lanier_fec/6_final.def"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
-reason = "the FIFO SRAM inputs that the coupling analysis flags get a buffer beside the pin, fill cells become decap cells, the TopMetal2 supply straps and their TopVia2 arrays are laid again at one offset over the partitions, and density fill goes into the stream alone"
+except = ["clkbuf_leaf_268_core_clk", "clkbuf_5_0_0_pclk", "crossing55228", "u_egress_fifo.g_slice[1].u_collar.command_addr[6]$_DFF_PP0_"]
+reason = "the FIFO SRAM inputs that the coupling analysis flags get a buffer beside the pin, fill cells become decap cells, the TopMetal2 supply straps and their TopVia2 arrays are laid again at one offset over the partitions, and density fill goes into the stream alone; the slew stage sets the two clock buffers of the flat IR map's hot spots over their TopMetal1 strap pairs, in their rows, and the two cells that they overlapped there give way"
 
 [[mode]]
 name = "func"
