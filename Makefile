@@ -487,7 +487,12 @@ coupling_check = export FLOW_START=$(abspath $(1)); \
 	$(call layout,flow/coupling_check.tcl,$(TOP),$(2),$(1)/6_final.v,$(TOP_SDC),$(2).log)
 
 # Check that the analysis fails on release 1.2's top, which it flags
-.PHONY: coupling-check-fails
+# The coupling analysis of the top as laid out, after its last stage
+.PHONY: coupling-check coupling-check-fails
+coupling-check: $(T)/6_final.def
+	@$(call coupling_check,$(T),$(CHECKS)/coupling_check); status=$$?; \
+	grep -E "^coupling( check)?:" $(CHECKS)/coupling_check.log | grep -v "over nominal\|reference rules"; exit $$status
+
 coupling-check-fails:
 	@if ( $(call coupling_check,$(T_START),$(CHECKS)/coupling_check_fails) ) > /dev/null 2>&1; then \
 	  echo "coupling check: release 1.2's top passed"; exit 1; \
@@ -616,6 +621,7 @@ release14-checks:
 	$(MAKE) start-checksums || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) P_START=$(TAPEOUT)/$(PARTITION) T_START=$(TAPEOUT)/$(TOP) lef-compare || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) spef-compare spef-compare-fails || status=1; \
+	$(MAKE) -k $(R14_VARIABLES) coupling-check || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) T_START=$(ECO)/$(TOP) coupling-check-fails || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) partition-density partition-density-fails || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) notch-density notch-density-fails || status=1; \
