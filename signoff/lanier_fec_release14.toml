@@ -117,10 +117,12 @@ scheme = "qualified"
 from = ["u_jtag_tap.start_functional", "u_cfg_sync.core_hold_counter", "u_cfg_sync.core_hold_bist", "u_cfg_sync.hold_ts_step", "u_cfg_sync.hold_stall_limit", "u_cfg_sync.hold_source_ssrc", "u_cfg_sync.hold_source_pt", "u_cfg_sync.hold_repair_ssrc", "u_cfg_sync.hold_repair_pt", "u_cfg_sync.hold_ratio", "u_cfg_sync.hold_select", "u_cfg_sync.hold_flow_id", "u_cfg_sync.hold_enable", "u_cfg_sync.hold_dt", "u_cfg_sync.hold_clear", "u_cfg_sync.hold_bist", "u_cfg_sync.hold_functional"]
 reason = "configuration, counter and BIST words held stable by the sending side from request to acknowledge, loaded on the synchronized request; the held registers have no reset, so no reset of the sending side changes them while the other side loads them"
 
-# Targets of the tape-out stage: no cell of the start moves, changes size or is removed
+# Targets of the tape-out and slew stages: no cell of the start changes size or is removed, and
+# none moves but the four that [frozen] lists under except (two clock buffers set over their
+# supply straps and the two cells that give way to them)
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 4
 
 [[goal]]
 figure = "cells_resized"
