@@ -651,8 +651,8 @@ Findings of release 1.4
 =======================
 
 Release 1.4 mends four faults of release 1.3 at the ports, each shown by a
-case that a bench run now plays (H1 to H3) or a document gives (H4), and two
-of its own layout flow (H5, H6). The partition is release 1.3's.
+case that a bench run now plays (H1 to H3) or a document gives (H4), and four
+of its own layout flow (H5 to H8). The partition is release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +717,11 @@ of its own layout flow (H5, H6). The partition is release 1.3's.
        read a slew of 2.89 ns at one pin against its 2.51 ns limit.
      - Medium
      - A scripted stage after the tape-out stage (``flow/slew_eco.tcl``)
-       reads the hand-off's extraction, buffers each pin over its limit
-       along the line from its driver, and routes the touched nets again.
-     - Sign-off electrical and own flat timing on release 1.4 (record 26).
+       reads the hand-off's extraction, buffers each pin over its limit,
+       and routes the touched nets again (see H7 for where the buffers
+       stand).
+     - Sign-off electrical and own flat timing on release 1.4 (records 26
+       and 27).
    * - H6
      - On the new top the router's coupling analysis flagged 20 FIFO SRAM
        inputs, and the repair's list, which compares slews with the aim
@@ -731,4 +733,28 @@ of its own layout flow (H5, H6). The partition is release 1.3's.
        then match. A list that matches at once is taken as before.
      - The tape-out stage of release 1.4 (20 inputs buffered, none flagged
        after in a fresh session) and release 1.3's stage rebuilt
-       unchanged (record 26).
+       unchanged (record 26); ``make coupling-check`` on the final top
+       flags none (record 27).
+   * - H7
+     - The slew stage set its buffers on the straight line from the driver,
+       over a partition, and the legalizer put them on either side of the
+       column. The wire between them took a channel far from the line,
+       4.1 mm at twice the width and spacing, and read 3.00 ns against its
+       2.51 ns limit with the fill as grounded metal.
+     - Medium
+     - A net that crosses the partition column gets a buffer at each mouth
+       of the channel with the shortest path, and more outside the channel
+       for each 1,400 um; the nets are routed at the default rule, since
+       the channels hold no wide wire (5.1 mm round the column).
+     - ``make fill-timing`` on release 1.4: no pin over its limit, 1.735 ns
+       at the end of the crossing (record 27).
+   * - H8
+     - The new run of the top left two clock buffers 7 to 10 um off their
+       TopMetal1 strap pairs, and two ``VDD`` tiles stood 0.79 and 0.76 mV
+       over their surroundings against the 0.75 mV hot-spot margin.
+     - Low
+     - The slew stage sets both buffers over their nearest pair in their
+       rows; the two cells that they overlap there give way. The frozen
+       check lists the four cells.
+     - ``make ir-hotspots`` on release 1.4: no hot spot on either rail
+       (record 27).

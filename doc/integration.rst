@@ -18,12 +18,15 @@ then gets release 1.3's tape-out stage: the egress FIFO's SRAM address inputs
 that switching neighbours could slow get a buffer beside the pin, the
 TopMetal2 straps fall at one offset over every partition, and the GDS
 carries density fill. A last stage buffers the one net that the hand-off's
-extraction found over its slew limit. The pins, the outline and the abstract
+extraction found over its slew limit, with a buffer at each mouth of the
+channel through which it crosses the partition column, and sets two clock
+buffers over their supply straps. The pins, the outline and the abstract
 of the top are those of releases 1.2 and 1.3, and the parasitics and the
 timing views agree with sign-off's.
 
 Every figure below names the run that made it. Unless a row says otherwise,
-it comes from the release runs of 1.4 (record 26). The figures will change
+it comes from the runs of release 1.4's layout in record 27, and the
+partition's own figures from its release run of record 26. The figures will change
 with a new layout, so each sits in a table of its own.
 
 Hand-off
@@ -77,7 +80,8 @@ read a quarter to a third of sign-off's Elmore delay at the median
 The top's finish stage repairs slew, load and hold against the router's own
 extraction. The tape-out stage then puts a buffer beside each of 20 SRAM
 address inputs (see `Signal integrity`_), and the last stage buffers the one
-net that the hand-off's extraction found over its slew limit.
+net that the hand-off's extraction found over its slew limit, at both mouths
+of the channel through which it crosses the partition column.
 
 Each Liberty view is written in a session of its own with only its corner
 loaded. With several corners in one session the fast model would take the
@@ -107,8 +111,8 @@ extracted as grounded metal, a bound on what floating fill adds.
      - fast
    * - ``func`` and ``mbist``
      - +0.997 / +0.201
-     - +2.877 / +0.124
-     - +3.620 / +0.061
+     - +2.888 / +0.124
+     - +3.629 / +0.061
    * - ``shift``
      - +4.146 / +0.340
      - +4.334 / +0.199
@@ -116,21 +120,21 @@ extracted as grounded metal, a bound on what floating fill adds.
    * - ``func``, fill as grounded metal
      - +0.976 / +0.221
      -
-     - +3.604 / +0.079
+     - +3.613 / +0.079
 
 These come from ``make flat-timing`` and ``make fill-timing`` on release
-1.4's layouts (record 26), with the logs in ``build/release14/checks/flat``
+1.4's layouts (record 27), with the logs in ``build/release14/checks/flat``
 and ``build/release14/checks/fill_bound``. The worst setup and hold lie
-inside the partitions. The flat runs found no pin over its slew or load
-limit; the pin nearest its limit was an egress FIFO address pin at 0.350 ns
-against 0.595 ns at slow. With the fill as grounded metal, one pin reads
-3.004 ns against its limit of 2.507 ns at slow: the input of the second
-buffer of the slew stage, whose net crosses the partition column through a
-channel (2.19 ns without the fill, see the README's open items).
+inside the partitions. Neither run found a pin over its slew or load limit;
+the pin nearest its limit was an egress FIFO address pin at 0.350 ns
+against 0.595 ns at slow. The net that crosses the partition column in the
+middle channel, between the slew stage's two buffers, reads 1.710 ns at its
+end at slow, and 1.735 ns with the fill as grounded metal, against its limit
+of 2.507 ns (record 27).
 
 Sign-off's figures, which time each level on its own extraction with the
 partition by its Liberty views at the top, are in the README and in the
-release runs (record 26).
+release runs (records 26 and 27).
 
 Outline and placement
 =====================
@@ -183,7 +187,7 @@ The core keeps a margin of 45.6 um along the east and west edges and
 the north and east edges and the notch the top's power grid ends at the edge
 of the core, so no supply metal comes closer to the notch than the margin.
 The project's geometry check found no TopMetal2 within 5 um of the notch
-(record 26).
+(record 27).
 
 .. list-table::
    :header-rows: 1
@@ -328,16 +332,16 @@ included.
      - 8.51 ns
      - 50 ns
      - slow
-     - 3.556
-     - 0.523
-     - 3.114
+     - 3.572
+     - 0.538
+     - 3.115
    * - ``core_clk``
      - 8.51 ns
      - 50 ns
      - fast
-     - 1.787
-     - 0.405
-     - 1.412
+     - 1.798
+     - 0.415
+     - 1.413
    * - ``pclk``
      - 20 ns
      - 50 ns
@@ -356,17 +360,18 @@ included.
 The ``core_clk`` figures are measured flat over the top and the four
 partitions, 21,191 clock pins with the 48 SRAM clock pins, by
 ``make flat-timing`` on each corner's hand-off extraction of release 1.4
-(record 26, reports in ``build/release14/checks/flat/lanier_fec``), and the
+(record 27, reports in ``build/release14/checks/flat/lanier_fec``), and the
 mean is computed from the same report. The specification asks for an
 insertion of 5.1 ns at most and a skew of 0.7 ns at most. The ``pclk`` and
 ``tck`` figures come from the finish report of the top's full-flow step in
 the same build (``build/release14/run/lanier_fec/reports/6_final.clock.rpt``),
 which times the router's extraction. The later steps of release 1.4 leave
-every clock tree as it is.
+the ``pclk`` and ``tck`` trees as they are but for one ``pclk`` inverter
+that the slew stage moves 10 um along its row.
 
 Balance the MAC's ``core_clk`` tree to the mean, so that the registers on
-the egress stream see the clock 3.11 ns after the block's ``core_clk`` pin at
-the slow corner and 1.41 ns after it at the fast one. Any difference between
+the egress stream see the clock 3.115 ns after the block's ``core_clk`` pin at
+the slow corner and 1.413 ns after it at the fast one. Any difference between
 the two trees comes off the 3.0 ns egress budget on one side and off hold on
 the other. Do the same for the mappers on the ingress ports.
 
@@ -382,12 +387,12 @@ your own clock and wire delays. The budgets apply at every corner.
 
 Two ``core_clk`` registers sit at the flat mean at both corners:
 ``u_egress_fifo.write_data[43]`` (3.111 ns at slow, 1.394 ns at fast) and
-``u_egress_merge.tag_channel[1]`` (3.098 ns and 1.392 ns), both in the egress
+``u_egress_merge.tag_channel[1]`` (3.099 ns and 1.392 ns), both in the egress
 corner. In the hand-off SDC each budget is written with the reference pin
 that the constraints choose at the mean arrival in the top's own session,
 where each partition is its timing view: the clock pin of FIFO slice 2's SRAM
 (``u_egress_fifo.g_slice[2].u_ram.u_macro/A_CLK``) for ``core_clk``, which
-sits 0.087 ns after the flat mean at slow (3.201 ns) and 0.019 ns after it
+sits 0.086 ns after the flat mean at slow (3.201 ns) and 0.018 ns after it
 at fast (1.431 ns), ``u_cfg_sync.u_loaded_sync.meta`` for ``pclk`` and
 ``u_jtag_tap.u_status_sync.meta[13]`` for ``tck``.
 
@@ -498,11 +503,11 @@ sources.
      - 763.80, 1,761.72, 2,759.64, 3,757.56, 4,755.48
 
 The requirement is a static drop of at most 2% per rail, 24 mV at 1.20 V, at
-1.25 times the power of the virus workload. The block draws 192.66 mW over
-the sustained virus window (sign-off power of release 1.4, record 26, each
+1.25 times the power of the virus workload. The block draws 192.67 mW over
+the sustained virus window (sign-off power of release 1.4, record 27, each
 partition counted with its own run's 31.83 mW), so at 1.25 times that each
 rail carries about 200 mA through the taps. The flat IR run over both levels
-(``make flat-ir``, record 26) fed the grid at the taps alone and found the
+(``make flat-ir``, record 27) fed the grid at the taps alone and found the
 drops below. What is left of the 2% is yours for the chip grid between the
 supply and the taps, which also feeds the MAC.
 
@@ -515,30 +520,30 @@ supply and the taps, which also feeds the MAC.
      - Requirement
      - Left for the chip grid up to the taps
    * - ``VDD``
-     - 0.573% (6.87 mV)
+     - 0.569% (6.83 mV)
      - 2% (24 mV)
-     - 1.427% (17.13 mV)
+     - 1.431% (17.17 mV)
    * - ``VSS``
-     - 0.563% (6.76 mV)
+     - 0.564% (6.76 mV)
      - 2% (24 mV)
-     - 1.437% (17.24 mV)
+     - 1.436% (17.24 mV)
 
 The worst drop of both rails lies in the egress corner under the notch, at
-``core_clk`` leaf buffers 3.4 mm (``VDD``) and 2.7 mm (``VSS``) from the west
+``core_clk`` tree buffers 3.5 mm (``VDD``) and 2.7 mm (``VSS``) from the west
 edge. The straps, 10 um every 26.14 um, carry the current over the column
 at one offset over every partition. The grid carries extra straps beside the
 top's strongest clock buffers: a ``VDD`` strap at the rail ends of the strip,
 ``VSS`` straps around the strip's clock feed and a second strap pair along
 the column's east side. The clock-tree stage sets each of the top's clock
 buffers over the nearest TopMetal1 strap pair, within two strap pitches, that
-has no other clock buffer within 10 um along it. The hot-spot check of the
-same run found two ``VDD`` tiles of 20 um more than 0.75 mV over their
-surroundings, by 0.04 and 0.01 mV: the leaf buffer of the worst drop, and a
-tile in the strip at (230, 2550) um at 1.77 mV. None on ``VSS``. The block's
+has no other clock buffer within 10 um along it, and the last stage sets
+two that later steps had pushed off their pair back over it. The hot-spot
+check of the same run found no tile of 20 um more than 0.75 mV over its
+surroundings on either rail. The block's
 planned shares, 0.625% inside each partition and 1.375% in the top at 1.25
 times the virus, add up to the whole 2%, but the drops measured there on
 ``VDD`` (0.141% inside the worst partition, and in the top 0.427% at the
-partitions' pins and 0.573% at its own cells, record 26) leave most of it
+partitions' pins and 0.569% at its own cells, record 27) leave most of it
 free.
 
 Test
@@ -615,7 +620,7 @@ Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Hold
 every SRAM disabled and bypasses the reset synchronizers. Shift with
 ``scan_en`` at 1 and both clocks at 20 MHz at most, which takes 2,643 cycles
 to load the longest chain. The scan shift check on the final netlists
-(``make scan-check CHECK_STAGE=6_final``, record 26) shifted a marker through
+(``make scan-check CHECK_STAGE=6_final``, record 27) shifted a marker through
 all nine top chains and the four partition chains at these lengths.
 
 Memory BIST
@@ -740,7 +745,8 @@ session of its own, flags no input of a block.
      - State in release 1.4
    * - Inputs of the SRAMs and partitions against their slew limit with
        switching neighbours
-     - None flagged after the repair of 20 pins (record 26).
+     - None flagged on the final layout after the repair of 20 pins
+       (record 27).
    * - Nets ahead of set or reset pins that neighbours could flip
      - 6 flagged on the final layout in the check's own session, the worst
        ``net56563``, which could move by 0.77 of the supply. Not repaired
@@ -775,7 +781,7 @@ partitions' footprints on every layer. Your chip's fill need not enter the block
 abstract blocks every layer over the L. The top's stream carries its L as
 the prBoundary (189/0), so the kit's density deck measures the block over
 the L and not over its bounding box. With decap cells in the top's rows
-every global density passes over the L (Activ 39.71%, TopMetal2 51.52%, record 26). The
+every global density passes over the L (Activ 39.71%, TopMetal2 51.52%, record 27). The
 notch is yours: the kit's deck counts the part of an 800 um window outside
 the prBoundary as empty, so the six windows that overlap the notch read
 under their minimum on the block alone; over their part inside the L they
@@ -783,7 +789,7 @@ read 31.5 to 62.8% (``make notch-density``), and your fill of the notch
 decides them in the chip. Fill adds capacitance that the extraction of the
 routed database does not see; ``make fill-timing`` bounds it by extracting
 the fill as grounded metal, and both levels still meet setup and hold at the
-slow and fast corners, with one pin over its slew limit at slow (record 26,
+slow and fast corners with no pin over its slew or load limit (record 27,
 see `Hand-off`_).
 
 Known limits
@@ -824,4 +830,4 @@ Known limits
   sign-off and the flat timing read the kit's, which gives 0.064 pF (Design
   review, section Findings of release 1.1, E6).
 * Sign-off of both levels with the release bars is recorded in the release
-  runs (record 26). The project's overview gives its result.
+  runs (records 26 and 27). The project's overview gives its result.

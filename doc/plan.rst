@@ -891,18 +891,28 @@ partition to release 1.3's DEF.
 The layout stages time on the router's extraction, which reads a tenth of
 the kit's via resistance, so a long net can pass them and break its slew
 limit at sign-off. A last stage (``flow/slew_eco.tcl``) therefore reads the
-hand-off's extraction of the tape-out stage's layout, buffers each pin over
-its slew limit along the line from its driver, one ``sg13g2_buf_16`` for
-each 1.4 mm, legalizes the buffers with every other cell locked, and routes
-the touched nets again at twice the width and spacing, since a net between
-the strip and the band must cross the partition column through a channel
-where no buffer can stand. On release 1.4 it found one such pin. The stage
-stops if a cell of its start moved, changed size or went.
+hand-off's extraction of the tape-out stage's layout and buffers each pin
+over its slew limit with ``sg13g2_buf_16``. A net between the strip and the
+band must cross the partition column through a channel where no cell can
+stand, so such a net gets a buffer at each mouth of the channel with the
+shortest path, and one more for each 1.4 mm of wire outside it; other nets
+get one for each 1.4 mm along the line from the driver. The touched nets are
+routed at the default rule, since the channels have no room for a wider
+wire. On release 1.4 the stage found one such pin.
+
+The same stage sets the clock buffers of the flat IR map's hot spots over
+their nearest TopMetal1 strap pair, in their rows, as the clock-tree stage
+means them to stand (Power, IR hot spots); on release 1.4 they are two, and
+each cell that a moved buffer overlaps gives way. The new buffers and the
+cells that give way are legalized with every other cell locked. The stage
+stops if any other cell of its start moved, changed size or went.
 
 Sign-off of the top is ``signoff/lanier_fec_release14.toml``. Its
 ``[frozen]`` table starts from the layout with the spares, as release 1.3's
 started from release 1.2's, and keeps the same items: the tape-out and slew
-stages add cells and leave every cell of the start in place.
+stages add cells and leave every cell of the start in place but the two
+clock buffers of the hot spots and the two cells that give way to them,
+which the table lists as exceptions.
 
 Sizes and margins
 =================

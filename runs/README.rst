@@ -380,6 +380,24 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 6 windows in each of 6 rules (open rows)
      - 902,517
+   * - 27
+     - partition
+     - release 1.3's released stream, DRC with the kit's extra rules in a run of its own: PASS, 0 errors of the maximal deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 468,425
+   * - 27
+     - top
+     - release 1.4's slew stage with buffers at the channel mouths and the hot-spot clock buffers over their straps; sign-off with the release bars: SIGNOFF FAIL, 30 passed; drc fails only the notch windows (open rows), goals on the 4 moved cells (goal mended after at 0740814, then goals 6 of 6 in a run of its own); lvs, levels, record pass
+     - +1.524
+     - 0
+     - +0.129
+     - 0
+     - 6 windows in each of 6 rules (open rows)
+     - 902,517
 
 RTL freeze
 ==========
@@ -412,3 +430,4 @@ Release 1.4 changes the top's RTL as an ECO too: ``rtl/`` stays frozen, and the 
 interfaces that release 1.3 broke at the ports (Design review, Findings of release 1.4, H1 to
 H3). The rows of ``lanier_fec_release14`` were written by a run of the eight checks that make
 the recorded figures with ``--record`` on release 1.4's layout (record 26), before its whole run.
+The whole run on the layout of record 27's slew stage met them within 2%.

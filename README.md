@@ -23,16 +23,21 @@ topmetal2-picture`): the top's straps in blue, the west feed's fingers ending 25
 column, and the partition's fill squares in orange in every band between the straps, over the
 TopMetal1 in grey.
 
-**Status: release 1.4, commit cd948f7 (the last that changes what is built), not signed off.**
+**Status: release 1.4, commit 0740814 (the last that changes what is built or judged), not signed off.**
 Record 26 (runs in the working build, not a clean clone) mends four faults of release 1.3 at
-the ports, all in the top's RTL, and lays the top out again with release 1.3's partition. The
-partition's sign-off with the release bars ended SIGNOFF PASS. The top's ended SIGNOFF FAIL
-after 3 h 42 min with 31 checks passed: its DRC fails only the kit's density windows that
-overlap the notch, the two 'tool:' rows below, and LVS, levels, record and every other check
-pass. Two of the project's own checks fail on the new top and stand open below: one pin over
-its slew limit when the fill is extracted as grounded metal, and two IR hot spots 0.01 and 0.04
-mV over their margin. The top's extra-rules DRC has not run to its end on release 1.3 or 1.4,
-and no clean clone has run the release since record 23.
+the ports, all in the top's RTL, and lays the top out again with release 1.3's partition; the
+partition's sign-off with the release bars ended SIGNOFF PASS. Record 27 moves the slew stage's
+buffers to the mouths of the channel that their net crosses and sets the two clock buffers of
+the flat IR map's hot spots over their straps, so that the project's fill-bound timing and
+hot-spot checks pass. The top's sign-off with the release bars on that layout ended SIGNOFF
+FAIL after 3 h 9 min with 30 checks passed: its DRC fails only the kit's density windows that
+overlap the notch, the two 'tool:' rows below, tried again and unchanged, and its goal on
+moved cells still asked for none of the four cells that the stage moves and the frozen check
+lists. That goal now allows the four, and a run of the checks that make its figures passes it;
+the whole run was not repeated on the new goal. LVS, levels, record and every other
+check pass. The partition's DRC with the kit's extra rules passes on its released stream; the
+top's has not run to its end on release 1.3 or 1.4, and no clean clone has run the release
+since record 23.
 
 Release 1.4's top is a new run of the frozen flow on release 1.4's sources, followed by the
 spares and tape-out stages of releases 1.2 and 1.3 and a slew repair; its partition is release
@@ -45,7 +50,7 @@ the top). Release 1.3 is commit b5981fb, release 1.2 commit 7738663 and release 
 tape-out ECO run again as stages of release 1.4's top, and `make` still rebuilds the top of
 releases 1.1 to 1.3, whose abstract and layouts the checks compare with.
 
-Changes since 1.3 (record 26):
+Changes since 1.3 (records 26 and 27):
 
 - A channel disabled as its mapper starts a packet, or while the packet's ADU waits at the
   partition behind a held repair, takes the whole packet and sends it. The framer alone applies
@@ -63,38 +68,41 @@ Changes since 1.3 (record 26):
 - The top is laid out again (`make release14`); its pins, outline and abstract equal release
   1.3's (`make lef-compare`). Its tape-out stage buffered 20 FIFO SRAM inputs, and a new stage
   (`flow/slew_eco.tcl`) buffers the one pin that the hand-off's extraction found over its slew
-  limit, where the router's extraction had passed it.
+  limit, where the router's extraction had passed it, with a buffer at each mouth of the
+  channel through which its net crosses the partition column. The same stage sets the two clock
+  buffers of the flat IR map's hot spots over their supply straps (record 27).
 - The integration notes give release 1.4's `core_clk` insertion, skew and mean from its flat
   timing, and the interface text is corrected in twelve places.
 
 ## Targets and results
 
-Figures come from record 26's runs in the working build: the partition's sign-off with the
-release bars on release 1.3's layouts (partition DEF 6be180aa..., stream 347a9be0...), the
-top's on release 1.4's layout (top DEF ee2b82a8..., filled stream c3b7a38f...), and the
-project's own checks on release 1.4; none is a clean clone. Those marked *SRAM* rest on the
+Figures come from runs in the working build, none a clean clone: the partition's sign-off with
+the release bars on release 1.3's layouts (record 26, partition DEF 6be180aa..., stream
+347a9be0...), and the top's on release 1.4's layout with the project's own checks on release
+1.4 (record 27, built and run at commit 53f5d03, the goals at 0740814; top DEF f0f585f1...,
+filled stream cdd1861a...). Those marked *SRAM* rest on the
 kit's SRAM Liberty views.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +1.515 ns | sign-off slack (*SRAM*) |
-| Hold, fast corner | >= 0 | +0.061 ns | +0.139 ns | sign-off slack |
+| Setup, slow corner 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.997 ns | +1.524 ns | sign-off slack (*SRAM*) |
+| Hold, fast corner | >= 0 | +0.061 ns | +0.129 ns | sign-off slack |
 | Slew, capacitance and fanout | within limits | pass | pass | sign-off electrical |
 | Parasitics against sign-off's, every net, every corner | within 0.2% | ratio 1.0000 | ratio 1.0000 | own `make spef-compare` |
-| SRAM inputs flagged against switching neighbours | none | | none (20 buffered) | own coupling check, fresh session |
-| Tape-out and slew stages: cells of the start moved, removed, resized | 0 | 0, 0, 0 | 0, 0, 0 | sign-off frozen, goals |
+| SRAM inputs flagged against switching neighbours | none | | none on the final layout (20 buffered) | own `make coupling-check`, fresh session |
+| Tape-out and slew stages: cells of the start moved, removed, resized | 0 but those listed | 0, 0, 0 | 4 listed (2 clock buffers over their straps, 2 cells that give way), 0, 0 | sign-off frozen, goals |
 | Density, kit's rules | pass | pass (TopMetal2 28.63%, Activ 38.59%) | global densities pass over the L (TopMetal2 51.52%, Activ 39.71%); six windows per rule that overlap the notch fail (open) | sign-off drc with density |
 | Density windows that overlap the notch, over their part inside the L | 25 to 65% (Activ), 25 to 75% (metals) | | 31.49 to 62.78% (84 window layers) | own `make notch-density` |
 | TopMetal2 over each placed partition | 25 to 70% | 28.6% of fill alone | 66.96 to 66.97% with the top's straps | own `make partition-density` |
 | DRC main rules, LVS, antenna, with fill | clean | pass | pass, the signed-off partition and the kit's SRAMs as black boxes | sign-off drc, lvs, antenna |
-| Core clock insertion, flat, slow | <= 5.1 ns | 1.46 ns | 3.56 ns | sign-off clocks (partition), own flat timing (top) |
-| Core clock skew, flat, slow | <= 0.7 ns | 0.25 ns | 0.52 ns | sign-off clocks (partition), own flat timing (top) |
+| Core clock insertion, flat, slow | <= 5.1 ns | 1.46 ns | 3.57 ns | sign-off clocks (partition), own flat timing (top) |
+| Core clock skew, flat, slow | <= 0.7 ns | 0.25 ns | 0.54 ns | sign-off clocks (partition), own flat timing (top) |
 | Setup and hold, flat over both levels | >= 0 | | +0.997 ns / +0.061 ns | own flat timing, worst mode and corner |
-| Setup and hold, flat, fill as grounded metal | >= 0 | | +0.976 ns / +0.079 ns; one pin over its slew limit (open) | own `make fill-timing` |
-| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.573% / 0.563% worst | own flat IR run (VDD / VSS) |
-| IR hot spots on the flat map | none | | 2 on VDD (open), 0 on VSS | own hot-spot listing |
-| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.243% (2.91 mV) | sign-off ir |
-| Power over the sustained virus window | | 31.8 mW | 192.66 mW, each partition at its own run's 31.83 mW | sign-off power |
+| Setup and hold, flat, fill as grounded metal | >= 0 | | +0.976 ns / +0.079 ns; no pin over its slew or load limit | own `make fill-timing` |
+| Static IR drop at 1.25 x virus, flat over both levels | 2% per rail | | 0.569% / 0.564% worst | own flat IR run (VDD / VSS) |
+| IR hot spots on the flat map | none | | none on either rail | own hot-spot listing |
+| Static IR drop at the virus, each level alone | 0.5% / 1.1% | 0.034% | 0.242% (2.91 mV) | sign-off ir |
+| Power over the sustained virus window | | 31.8 mW | 192.67 mW, each partition at its own run's 31.83 mW | sign-off power |
 | Die area (goal at RTL freeze) | 2,020,000 / 20,000,000 um2 | 2,008,149 um2 | 19,891,282 um2 (bounding box) | sign-off goals |
 | Accepted rate per channel at the virus | >= 1,485 Mb/s | 1,500 Mb/s | 1,500 Mb/s | bench, test=workload |
 | Coverage, lines and branches | >= 90% | 99.0% / 99.3% | 99.2% / 99.1% | sign-off coverage |
@@ -102,7 +110,7 @@ kit's SRAM Liberty views.
 | Memory BIST through the TAP, final netlists | every SRAM's flag | | 20 flags clear; a stuck bit names its SRAM | own `make bist-tap`, `make bist-tap-fault` |
 
 The IR maps of both rails, `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`, are release
-1.4's, drawn by the flat IR run of record 26 with the power of the top's recording run; the maps
+1.4's, drawn by the flat IR run of record 27 with the power of the top's release run; the maps
 before and after the hot-spot changes of 1.0 are beside them (record 13).
 
 ## Closed and open
@@ -114,11 +122,12 @@ the RTL and on both netlists from every start), constraints for the `func`, `shi
 their frozen checks, release 1.4's mends with a bench run that fails without each, the new run
 of the top with its spares, tape-out and slew stages, the spare cells, the frozen top pins,
 parasitics that equal sign-off's on every net, the SRAM inputs flagged against switching
-neighbours, density fill of both levels, the hand-off views with their manifest, the memory
-BIST through the TAP on the final netlists with a stuck-bit run that names its SRAM, the
-partition's TopMetal2 density, and every sign-off check of both levels but the top's density
-windows over the notch below: the partition signs off with the release bars, and the top's
-LVS, levels and other checks pass (31 checks passed).
+neighbours, density fill of both levels, fill against timing and slew, the IR hot spots, the
+hand-off views with their manifest, the memory BIST through the TAP on the final netlists with
+a stuck-bit run that names its SRAM, the partition's TopMetal2 density and its DRC with the
+kit's extra rules on its released stream (record 27), and every sign-off check of both levels
+but the top's density windows over the notch below: the partition signs off with the release
+bars, and the top's LVS, levels and other checks pass (30 checks passed in the whole run, and goals in a run of its own).
 
 Open, with `signoff/pending`:
 
@@ -131,17 +140,10 @@ Open, with `signoff/pending`:
   `make notch-density-fails` sees it fail when the windows are judged whole. Every global
   density and every window inside the L passes the kit's deck (Activ 39.71%, TopMetal2 51.52%). Under the
   release bars an open row fails, so the top cannot be signed off while these rows stand.
-- One pin over its slew limit with the fill extracted as grounded metal
-  (`fill-timing-release14`): the input of the second slew-repair buffer reads 3.004 ns against
-  2.507 ns at slow. Its net crosses the partition column through a channel at twice the width
-  and spacing, 4.1 mm routed, and reads 2.19 ns without the fill, which sign-off passes.
-  Setup and hold with the fill bound pass (+0.976 ns and +0.079 ns). Buffers at the channel's
-  two mouths would cut the crossing to about 1.7 mm; that layout has not been built.
-- Two IR hot spots on VDD (`ir-hotspots-release14`), 0.79 and 0.76 mV over their
-  surroundings against a margin of 0.75 mV: a clock leaf buffer in the egress corner at
-  (3430, 3150) um, the worst drop of the rail at 0.573%, and the strip at (230, 2550) um at
-  0.148%. Every drop is within its limit; the hot-spot rule of the plan is not, and the new
-  run's placement was not spread there.
+- The top's whole release run of record 27 failed `goals` on a goal that still asked for no
+  moved cell, while the frozen table listed the slew stage's four. With the goal mended
+  (commit 0740814), a run of bench, size, frozen, placement and goals passed it; the whole run
+  was not repeated on the mended goal.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's or 1.4's filled layout. With the fill in, each of its parts runs flat on one core for
   hours and holds up to 37 GB, so it needs the machine alone for five to six hours. The top's
@@ -157,7 +159,7 @@ Known limits that no check covers:
   read while idle, and bank 3's clock gate with its test pin inverted. Its two `control`
   survivors sit in conditions that no input reaches, by reading of the RTL (record 11).
 - The top's bench on release 1.4 leaves 4 of 30 in the `all` draw and 1 of 20 in `control`
-  (record 26). Three `all` survivors and the `control` one sit where only a failing SRAM shows:
+  (records 26 and 27, the same survivors). Three `all` survivors and the `control` one sit where only a failing SRAM shows:
   a March state bit of the banks' controller stuck in `MARCH`, a bank collar in partition 2
   whose quiet window never ends, bit 3 of the status synchronizer to `tck` (a failure flag)
   stuck at 0, and, in `control`, bank 0's request for the BIST port in partition 1 stuck at 0;
@@ -190,11 +192,12 @@ Known limits that no check covers:
 | Command | What it does |
 |---|---|
 | `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, release 1.3 as an ECO on 1.2 in `build/tapeout/`, then release 1.4's top laid out again in `build/release14/` with release 1.3's partition, with views, fill and hand-off (20 min 45 s on 8 threads to release 1.3 in record 26, and about 42 min more for release 1.4's four steps of the top) |
-| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,647 s in a clean clone of commit ca7d220, with an empty home folder, beside the top's sign-off runs) |
-| `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,311 s in a clean clone of commit 53f5d03, with a home folder of its own, beside the top's sign-off run, record 27) |
+| `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check on the final top and its failing run, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make release14`, `make tapeout`, `make eco` | Release 1.4, 1.3 or 1.2 alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
 | `make fill-timing` | Flat timing at slow and fast with each level's fill extracted as grounded metal |
+| `make coupling-check` | The layout flow's coupling analysis on the top's final layout, in a session of its own; fails on any flagged input of a block |
 | `make pin-file-fails`, `make lef-compare-fails`, `make spef-compare-fails`, `make coupling-check-fails`, `make partition-density-fails`, `make notch-density-fails` | See the project's checks fail on a bad input |
 | `make drc-extra` | The top's DRC with the kit's extra rules too, on release 1.4's filled layout, in a run of its own (see Closed and open) |
 | `make release14-pictures`, `make tapeout-pictures` | The README's layout pictures and the IR maps in `doc/images/`, from release 1.4's or 1.3's built layouts |
