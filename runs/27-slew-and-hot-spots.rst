@@ -258,8 +258,9 @@ sign-off::
 
 Commit 422997c, after it, changes only the Makefile's check targets, which
 ``make ci`` does not call, and commit 0740814 a goal and two rows of
-``signoff/pending``, which ``signoff validate`` and the runs above read
-without error.
+``signoff/pending``. ``.ci/run`` ran again in a clean clone of commit
+2a102b1, the record's first commit, with nothing else on the machine, and
+passed in 1,427 s.
 
 Not run
 -------

@@ -192,7 +192,7 @@ Known limits that no check covers:
 | Command | What it does |
 |---|---|
 | `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, release 1.3 as an ECO on 1.2 in `build/tapeout/`, then release 1.4's top laid out again in `build/release14/` with release 1.3's partition, with views, fill and hand-off (20 min 45 s on 8 threads to release 1.3 in record 26, and about 42 min more for release 1.4's four steps of the top) |
-| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,311 s in a clean clone of commit 53f5d03, with a home folder of its own, beside the top's sign-off run, record 27) |
+| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,427 s in a clean clone of commit 2a102b1, with a home folder of its own, record 27) |
 | `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check on the final top and its failing run, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make release14`, `make tapeout`, `make eco` | Release 1.4, 1.3 or 1.2 alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
