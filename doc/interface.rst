@@ -466,7 +466,9 @@ cycle.
 * Stalled: ``ingC_tvalid`` is 0 for more than ``CH_STALL_LIMIT`` consecutive
   ``core_clk`` cycles after the first beat of a packet has been accepted and
   before its ``tlast`` beat has been. The packet is ended with the bytes
-  accepted so far. A limit of 0 turns the check off.
+  accepted so far. A limit of 0 turns the check off. A limit that reaches
+  the core during a stall already longer than it ends that packet only when
+  the stall has lasted more than the limit plus 65,536 cycles.
 
 A packet ended early is a normal source packet in every other way. It gets a
 header, an ESI and a place in the window, repairs cover it, and it counts in
