@@ -629,6 +629,7 @@ release14-checks:
 	$(MAKE) $(R14_VARIABLES) BOUNDARY_BEFORE=$(ECO)/$(PARTITION)/views boundary-arcs || status=1; \
 	$(MAKE) -k $(R14_VARIABLES) $(R14_POWER) checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) $(R14_VARIABLES) fill-timing || status=1; \
+	$(MAKE) $(R14_VARIABLES) xprop-fails crossing-probes crossing-probes-fails || status=1; \
 	exit $$status
 
 # The README's pictures and IR maps of release 1.4's layouts
@@ -719,6 +720,58 @@ xprop:
 	  echo "xprop: seed $$seed"; \
 	  $(call simulate,$(CHECKS)/xprop/files.f,reset_xprop_tb,,$$seed) > $(CHECKS)/xprop/seed$$seed.log 2>&1 || status=1; \
 	  grep -E '^xprop: (PASS|FAIL)' $(CHECKS)/xprop/seed$$seed.log || { echo "xprop: no verdict in seed$$seed.log"; status=1; }; \
+	done; exit $$status
+
+# The top bench's crossings run with the crossing probes bound in (the bench notes, Crossing
+# probes). The probes see a held crossing word change within the capture period before its
+# edge, which the ports cannot show. Release 1.4's sources alone hold the probes.
+PROBE_COUNT := 5
+PROBE_ARGS := +test=disable,crossings,bist_status +period_ns=8.51
+PROBE_CASES := $(sort $(wildcard tests/cases/probes_*.patch))
+probe_files = python3 -c 'import json; d = json.load(open("$(S)design.json")); \
+	print("\n".join(d["files"] + d["bench"]["files"] + ["$(S)tb/lanier_fec_tb_probes.sv"]))' > $(1) && \
+	for model in $(BENCH_MODELS); do echo "-v $$model"; done >> $(1)
+
+.PHONY: crossing-probes crossing-probes-fails
+crossing-probes:
+	@test -f $(S)tb/lanier_fec_tb_probes.sv || { echo "crossing probes: FAIL, no $(S)tb/lanier_fec_tb_probes.sv"; exit 1; }
+	mkdir -p $(CHECKS)/probes
+	$(call probe_files,$(CHECKS)/probes/files.f)
+	$(call simulate,$(CHECKS)/probes/files.f,lanier_fec_tb,$(PROBE_ARGS)) > $(CHECKS)/probes/crossings.log 2>&1; \
+	status=$$?; python3 scripts/probe_verdict.py --probes $(PROBE_COUNT) $(CHECKS)/probes/crossings.log || exit 1; \
+	test $$status = 0 || { echo "crossing probes: FAIL, the simulator returned $$status"; exit 1; }
+
+# Each bad input puts back one reset that could tear a held word; the probe that its first
+# line names must report it
+crossing-probes-fails:
+	@test -n "$(PROBE_CASES)" || { echo "crossing probes: FAIL, no bad input in tests/cases"; exit 1; }
+	@status=0; for case in $(PROBE_CASES); do \
+	  name=$$(basename $$case .patch); work=$(CHECKS)/probes_fails/$$name; \
+	  probe=$$(sed -n '1s/^expect: //p' $$case); file=$$(sed -n 's/^+++ //p' $$case); \
+	  echo "crossing probes: $$name, $$file, expecting $$probe"; \
+	  test -n "$$probe" -a -n "$$file" || { echo "crossing probes: FAIL, $$case names no probe or file"; status=1; continue; }; \
+	  rm -rf $$work && mkdir -p $$work/$$(dirname $$file) && cp $(S)$$file $$work/$$file && \
+	  patch -s -d $$work -p0 < $$case || { echo "crossing probes: FAIL, $$case does not apply"; status=1; continue; }; \
+	  $(call probe_files,$$work/files.f.all) && sed "s#^$(S)$$file\$$#$$work/$$file#" $$work/files.f.all > $$work/files.f; \
+	  grep -qx "$$work/$$file" $$work/files.f || { echo "crossing probes: FAIL, $$file is not in the bench's files"; status=1; continue; }; \
+	  $(call simulate,$$work/files.f,lanier_fec_tb,$(PROBE_ARGS)) > $$work/crossings.log 2>&1; \
+	  python3 scripts/probe_verdict.py --probes $(PROBE_COUNT) --fails $$probe $$work/crossings.log || status=1; \
+	done; exit $$status
+
+# The bad input of the four-state check: pslverr without its reset must fail every seed
+XPROP_CASE := tests/cases/xprop_unreset_pslverr.patch
+.PHONY: xprop-fails
+xprop-fails:
+	@work=$(CHECKS)/xprop_fails; file=$$(sed -n 's/^+++ //p' $(XPROP_CASE)); \
+	rm -rf $$work && mkdir -p $$work/$$(dirname $$file) && cp $(S)$$file $$work/$$file && \
+	patch -s -d $$work -p0 < $(XPROP_CASE) || { echo "xprop: FAIL, $(XPROP_CASE) does not apply"; exit 1; }; \
+	{ python3 -c 'import json; print("\n".join(json.load(open("$(S)design.json"))["files"]))' | sed "s#^$(S)$$file\$$#$$work/$$file#"; \
+	  echo $(S)tests/xprop/reset_xprop_tb.sv; for model in $(BENCH_MODELS); do echo "-v $$model"; done; } > $$work/files.f; \
+	grep -qx "$$work/$$file" $$work/files.f || { echo "xprop: FAIL, $$file is not in the design's files"; exit 1; }; \
+	status=0; for seed in 1 2 3; do \
+	  $(call simulate,$$work/files.f,reset_xprop_tb,,$$seed) > $$work/seed$$seed.log 2>&1; \
+	  if grep -q '^xprop: FAIL' $$work/seed$$seed.log; then echo "xprop: bad input failed as it should in seed $$seed"; \
+	  else echo "xprop: FAIL, the bad input was not seen in seed $$seed"; status=1; fi; \
 	done; exit $$status
 
 GEOMETRY_LEFS := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
@@ -912,7 +965,7 @@ ci: tools-check eco-src release14-src
 	signoff run signoff/$(PARTITION)_tapeout.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-$(PARTITION)
 	$(MAKE) place-partition equivalence-partition check-floorplan-partition early-partition
 	$(MAKE) place-top check-floorplan-top early-top geometry-top-place
-	$(MAKE) SRC=$(R14)/src CHECKS=$(R14)/checks xprop
+	$(MAKE) SRC=$(R14)/src CHECKS=$(R14)/checks xprop xprop-fails crossing-probes crossing-probes-fails
 
 # Sign-off of every level from a clean build, then the project's own checks
 # SIGNOFF_FLAGS=--release applies the release bars.
