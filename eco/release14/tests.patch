@@ -14,7 +14,7 @@ Release 1.4 tests: the disable, crossings and bist_status runs of the top's benc
    },
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -5,11 +5,12 @@
+@@ -5,11 +5,13 @@
  The testbench ``lanier_fec_tb`` (``tb/lanier_fec_tb.sv``) drives the top level
  ``lanier_fec`` through its ports only: four mappers on ``ing0_`` to ``ing3_``,
  a MAC on ``eg_*``, an APB master and a JTAG master. It was written from
@@ -24,15 +24,16 @@ Release 1.4 tests: the disable, crossings and bist_status runs of the top's benc
 -coefficients of RFC 8681, Section 3.6, drawn with TinyMT32 (RFC 8682), and the
 -repair symbols over GF(2^8).
 +Lanier-FEC interfaces and does not look inside the design. The crossing
-+probes of ``tb/lanier_fec_tb_probes.sv``, which do, are built in only by hand
-+(see `Crossing probes`_). The reference model in ``tb/lanier_fec_tb_pkg.sv``
++probes of ``tb/lanier_fec_tb_probes.sv``, which do, are built in by the
++project's own check, not by the sign-off command (see `Crossing probes`_).
++The reference model in ``tb/lanier_fec_tb_pkg.sv``
 +predicts every egress byte of every channel: RTP headers, ESIs, groups,
 +windows, the coefficients of RFC 8681, Section 3.6, drawn with TinyMT32
 +(RFC 8682), and the repair symbols over GF(2^8).
  
  Clocks run asynchronously to each other: ``core_clk`` at ``+period_ns``
  (8.51 ns by default), ``pclk`` at 20 ns and ``tck`` at 100 ns, each with its
-@@ -43,7 +44,8 @@
+@@ -43,7 +45,8 @@
     * - Plusarg
       - Effect
     * - ``+test=NAME``
@@ -42,7 +43,7 @@ Release 1.4 tests: the disable, crossings and bist_status runs of the top's benc
     * - ``+seed=N``
       - Seeds the bench's own random sources (default 1). The bench draws
         from its own generators, so every simulator sees the same stimulus.
-@@ -225,6 +227,57 @@
+@@ -225,6 +228,57 @@
         ``tdo`` must give the right data and ``tdo_oe`` stay 0, followed by
         a core reset and traffic. The run fails unless ``tdo_oe`` was
         checked in all 16 TAP states.
@@ -100,7 +101,7 @@ Release 1.4 tests: the disable, crossings and bist_status runs of the top's benc
  
  The ``resets`` run starts from random flop and memory contents
  (``+verilator+rand+reset+2``). In the sign-off command's Verilator build of
-@@ -239,6 +292,40 @@
+@@ -239,6 +293,45 @@
  old or the new value depending on the simulator's event order, and the
  coverage build of Verilator showed the new one.
  
@@ -113,10 +114,15 @@ Release 1.4 tests: the disable, crossings and bist_status runs of the top's benc
 +a change does to whole words, so ``tb/lanier_fec_tb_probes.sv`` binds
 +checkers into ``cfg_sync``, ``jtag_tap`` and ``mbist_sequencer``. It is not
 +in ``design.json``, because the sign-off command runs the bench on the
-+netlists as well and refuses a bench that reaches inside the design. To use
-+it, give the simulator the file after the two bench files. The probes' errors
-+then count in the run's verdict, and ``crossings`` prints how many capture
-+edges they checked.
++netlists as well and refuses a bench that reaches inside the design.
++``make crossing-probes`` gives the simulator the file after the two bench
++files and runs ``+test=disable,crossings,bist_status``. The probes' errors
++then count in the run's verdict, and ``crossings`` prints how many probes
++checked how many capture edges; the check passes only with all five probes,
++some capture edges and no violation. ``make crossing-probes-fails`` puts back
++one reset at a time, of the read snapshot and of the counter select
++(``tests/cases/probes_*.patch``), and asks that the probe named in the
++patch report it.
 +
 +Each held-data probe asks that its data keep their value over the whole
 +period of the capture clock before each capture edge, resets included:
