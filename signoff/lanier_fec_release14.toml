@@ -131,3 +131,24 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# Bad inputs of the project's own checks on release 1.4's sources: a held crossing word that
+# resets again, which the bench passes at its ports and only the crossing probes see, and pslverr
+# without its reset, which the four-state check must see
+[[fault]]
+name = "snapshot_reset"
+build = "patch -s -d build/release14/src -p0 < tests/cases/probes_snapshot_reset.patch"
+command = "make SRC=build/release14/src CHECKS=build/release14/checks crossing-probes"
+says = "u_snapshot_probe"
+
+[[fault]]
+name = "select_reset"
+build = "patch -s -d build/release14/src -p0 < tests/cases/probes_select_reset.patch"
+command = "make SRC=build/release14/src CHECKS=build/release14/checks crossing-probes"
+says = "u_select_probe"
+
+[[fault]]
+name = "pslverr_unreset"
+build = "patch -s -d build/release14/src -p0 < tests/cases/xprop_unreset_pslverr.patch"
+command = "make SRC=build/release14/src CHECKS=build/release14/checks xprop"
+says = "xprop: FAIL"
