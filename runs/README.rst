@@ -398,6 +398,15 @@ are ideal. A record of each numbered run is in this folder.
      - 0
      - 6 windows in each of 6 rules (open rows)
      - 902,517
+   * - 28
+     - top
+     - record 27's layout, rebuilt byte for byte in a clean clone; sign-off with the release bars and three planted faults: SIGNOFF FAIL, 32 passed; drc fails only the notch windows (open rows); lvs, goals, faults, record pass
+     - +1.524
+     - 0
+     - +0.129
+     - 0
+     - 6 windows in each of 6 rules (open rows)
+     - 902,517
 
 RTL freeze
 ==========
@@ -430,4 +439,4 @@ Release 1.4 changes the top's RTL as an ECO too: ``rtl/`` stays frozen, and the 
 interfaces that release 1.3 broke at the ports (Design review, Findings of release 1.4, H1 to
 H3). The rows of ``lanier_fec_release14`` were written by a run of the eight checks that make
 the recorded figures with ``--record`` on release 1.4's layout (record 26), before its whole run.
-The whole run on the layout of record 27's slew stage met them within 2%.
+The whole runs on the layout of record 27's slew stage (records 27 and 28) met them within 2%.

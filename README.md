@@ -23,21 +23,20 @@ topmetal2-picture`): the top's straps in blue, the west feed's fingers ending 25
 column, and the partition's fill squares in orange in every band between the straps, over the
 TopMetal1 in grey.
 
-**Status: release 1.4, commit 0740814 (the last that changes what is built or judged), not signed off.**
+**Status: release 1.4, commit 52ffd3c (the last that changes what is built or judged), not signed off.**
 Record 26 (runs in the working build, not a clean clone) mends four faults of release 1.3 at
 the ports, all in the top's RTL, and lays the top out again with release 1.3's partition; the
 partition's sign-off with the release bars ended SIGNOFF PASS. Record 27 moves the slew stage's
 buffers to the mouths of the channel that their net crosses and sets the two clock buffers of
 the flat IR map's hot spots over their straps, so that the project's fill-bound timing and
-hot-spot checks pass. The top's sign-off with the release bars on that layout ended SIGNOFF
-FAIL after 3 h 9 min with 30 checks passed: its DRC fails only the kit's density windows that
-overlap the notch, the two 'tool:' rows below, tried again and unchanged, and its goal on
-moved cells still asked for none of the four cells that the stage moves and the frozen check
-lists. That goal now allows the four, and a run of the checks that make its figures passes it;
-the whole run was not repeated on the new goal. LVS, levels, record and every other
-check pass. The partition's DRC with the kit's extra rules passes on its released stream; the
-top's has not run to its end on release 1.3 or 1.4, and no clean clone has run the release
-since record 23.
+hot-spot checks pass. Record 28 changes no layout. It makes the crossing probes a listed check,
+plants three faults in the top's sign-off, and runs that sign-off with the release bars again:
+SIGNOFF FAIL after 2 h 50 min with 32 checks passed, where only the DRC fails, on the kit's
+density windows that overlap the notch (the two 'tool:' rows below, tried again and
+unchanged). LVS, levels, goals, faults, record and every other check pass. A clean clone of
+commit 52ffd3c rebuilt every layout byte for byte, but the sign-off ran in the working build.
+The partition's DRC with the kit's extra rules passes on its released stream; the top's has not
+run to its end on release 1.3 or 1.4.
 
 Release 1.4's top is a new run of the frozen flow on release 1.4's sources, followed by the
 spares and tape-out stages of releases 1.2 and 1.3 and a slew repair; its partition is release
@@ -79,8 +78,8 @@ Changes since 1.3 (records 26 and 27):
 Figures come from runs in the working build, none a clean clone: the partition's sign-off with
 the release bars on release 1.3's layouts (record 26, partition DEF 6be180aa..., stream
 347a9be0...), and the top's on release 1.4's layout with the project's own checks on release
-1.4 (record 27, built and run at commit 53f5d03, the goals at 0740814; top DEF f0f585f1...,
-filled stream cdd1861a...). Those marked *SRAM* rest on the
+1.4 (layout of record 27, built at commit 53f5d03; sign-off and checks of record 28 at
+commit 52ffd3c; top DEF f0f585f1..., filled stream cdd1861a...). Those marked *SRAM* rest on the
 kit's SRAM Liberty views.
 
 | Target | Limit | Partition | Top | Run |
@@ -119,7 +118,10 @@ Closed: the specification and reference model, the full RTL of both levels, a
 self-checking bench of each level (the top's twelve runs and the partition's twelve pass on
 the RTL and on both netlists from every start), constraints for the `func`, `shift` and
 `mbist` modes, the flow of both levels to merged GDS, the ECOs of releases 1.2 and 1.3 with
-their frozen checks, release 1.4's mends with a bench run that fails without each, the new run
+their frozen checks, release 1.4's mends with a bench run that fails without each, the held
+crossing words' stability under reset in the crossing probes (`make crossing-probes`, which a
+snapshot or select that resets again fails while the bench at its ports passes), three faults
+that the top's sign-off plants and catches (record 28), the new run
 of the top with its spares, tape-out and slew stages, the spare cells, the frozen top pins,
 parasitics that equal sign-off's on every net, the SRAM inputs flagged against switching
 neighbours, density fill of both levels, fill against timing and slew, the IR hot spots, the
@@ -127,7 +129,8 @@ hand-off views with their manifest, the memory BIST through the TAP on the final
 a stuck-bit run that names its SRAM, the partition's TopMetal2 density and its DRC with the
 kit's extra rules on its released stream (record 27), and every sign-off check of both levels
 but the top's density windows over the notch below: the partition signs off with the release
-bars, and the top's LVS, levels and other checks pass (30 checks passed in the whole run, and goals in a run of its own).
+bars, and the top's LVS, levels and other checks pass (32 checks passed in the whole run of
+record 28).
 
 Open, with `signoff/pending`:
 
@@ -140,10 +143,6 @@ Open, with `signoff/pending`:
   `make notch-density-fails` sees it fail when the windows are judged whole. Every global
   density and every window inside the L passes the kit's deck (Activ 39.71%, TopMetal2 51.52%). Under the
   release bars an open row fails, so the top cannot be signed off while these rows stand.
-- The top's whole release run of record 27 failed `goals` on a goal that still asked for no
-  moved cell, while the frozen table listed the slew stage's four. With the goal mended
-  (commit 0740814), a run of bench, size, frozen, placement and goals passed it; the whole run
-  was not repeated on the mended goal.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has not run to its end on release
   1.3's or 1.4's filled layout. With the fill in, each of its parts runs flat on one core for
   hours and holds up to 37 GB, so it needs the machine alone for five to six hours. The top's
@@ -165,13 +164,10 @@ Known limits that no check covers:
   stuck at 0, and, in `control`, bank 0's request for the BIST port in partition 1 stuck at 0;
   the bench's SRAM models never fail. The fourth switches a FIFO slice's BIST enable during
   the settle count of its collar, inside the quiet window around the switch.
-  These are placed by reading the RTL; unlike the survivors of record 24, they were not compared
-  run by run in a scratch build.
-- The bench's `crossings` run sees the resets of the held crossing words at the ports, where
-  a core reset that clears the counter snapshot gives a whole 0, which the rules allow. The
-  snapshot's and the counter select's stability under reset is checked only by the bound
-  checkers of `tb/lanier_fec_tb_probes.sv`, which are built in by hand and are not a listed
-  run (record 26).
+  Each was put into a scratch copy of release 1.4's RTL and run through all twelve runs with
+  every output port traced. No trace differed from the unchanged RTL's, though four of the
+  changes were seen to act inside the design in the three runs that start the BIST, and the
+  fifth has nothing to hold at 0, since no SRAM model fails (record 28).
 - The patch generator of release 1.2 finds the changed registers and the nets that it reuses
   by random simulation; only sign-off's equivalence check proves the result (Design review,
   Findings of release 1.2, F5).
@@ -191,14 +187,15 @@ Known limits that no check covers:
 
 | Command | What it does |
 |---|---|
-| `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, release 1.3 as an ECO on 1.2 in `build/tapeout/`, then release 1.4's top laid out again in `build/release14/` with release 1.3's partition, with views, fill and hand-off (20 min 45 s on 8 threads to release 1.3 in record 26, and about 42 min more for release 1.4's four steps of the top) |
-| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks (1,427 s in a clean clone of commit 2a102b1, with a home folder of its own, record 27) |
-| `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check on the final top and its failing run, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make` | Release 1.1's layouts from the frozen tree, release 1.2 as an ECO on them in `build/eco/`, release 1.3 as an ECO on 1.2 in `build/tapeout/`, then release 1.4's top laid out again in `build/release14/` with release 1.3's partition, with views, fill and hand-off (20 min 45 s on 8 threads to release 1.3 in record 26, and about 42 min more for release 1.4's four steps of the top; in a clean clone of commit 52ffd3c beside a sign-off run, 5,610 s with 47 min of it stopped, and every layout equal byte for byte, record 28) |
+| `make ci` | The test command: both benches (the top's on release 1.4's sources), the top's coverage and mutants, placement of both levels, equivalence of the placed partition, early sign-off, floorplan, geometry and four-state checks, the crossing probes, and the failing runs of the four-state check and the probes (1,562 s in a clean clone of commit 52ffd3c, with a home folder of its own, record 28) |
+| `make signoff` | Every level from a clean build through the sign-off command (`signoff/fec_channel_tapeout.toml`, `signoff/lanier_fec_release14.toml`), then the project's own checks on release 1.4 (`make release14-checks`: start checksums, LEF comparison, SPEF comparison with sign-off's, coupling check on the final top and its failing run, TopMetal2 over the partitions, density windows over the notch, scan shift, four-state, geometry, flat timing, flat IR, IR hot spots, memory BIST through the TAP with and without a stuck bit, fill against timing, crossing probes, and the failing runs of the four-state check and the probes); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make release14`, `make tapeout`, `make eco` | Release 1.4, 1.3 or 1.2 alone, with views and hand-off |
 | `make spef-compare` | The flow's parasitics of each level and corner against those of its last sign-off run, net by net |
 | `make fill-timing` | Flat timing at slow and fast with each level's fill extracted as grounded metal |
 | `make coupling-check` | The layout flow's coupling analysis on the top's final layout, in a session of its own; fails on any flagged input of a block |
-| `make pin-file-fails`, `make lef-compare-fails`, `make spef-compare-fails`, `make coupling-check-fails`, `make partition-density-fails`, `make notch-density-fails` | See the project's checks fail on a bad input |
+| `make crossing-probes` | The top bench's `crossings` run with the crossing probes bound in, on release 1.4's sources; fails on any probe violation |
+| `make pin-file-fails`, `make lef-compare-fails`, `make spef-compare-fails`, `make coupling-check-fails`, `make partition-density-fails`, `make notch-density-fails`, `make crossing-probes-fails`, `make xprop-fails` | See the project's checks fail on a bad input |
 | `make drc-extra` | The top's DRC with the kit's extra rules too, on release 1.4's filled layout, in a run of its own (see Closed and open) |
 | `make release14-pictures`, `make tapeout-pictures` | The README's layout pictures and the IR maps in `doc/images/`, from release 1.4's or 1.3's built layouts |
 | `make spare-reports` | The lists of spare cells in `runs/spares`: the partition's from release 1.2's layout, which 1.3 and 1.4 keep, and the top's from release 1.4's |
